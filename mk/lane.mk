@@ -110,6 +110,9 @@ $(LANE_BUILD)/place.png: $(LANE_BUILD)/3_place.odb $(LANE_SCRIPTS)/lane_image.tc
 lane-check: $(LANE_BUILD)/3_place.odb
 	$(call lane_check,$(LANE_CONFIG))
 
+lane-check-final: $(LANE_BUILD)/6_final.odb
+	$(call lane_check,$(LANE_CONFIG)) LANE_CHECK_ODB=$(LANE_BUILD)/6_final.odb
+
 lane-check-cases: $(LANE_BUILD)/3_place.odb
 	for case in tests/cases/hzd_lane_*.mk tests/cases/hzd_lane_*.tcl; do \
 	  name=$$(basename $${case%.*}); \

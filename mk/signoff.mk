@@ -29,10 +29,21 @@ early-top: lane-place
 test: function-lane function-top flow-gate early-lane early-top
 	@echo "make test: every step passed"
 
+# the top's run reads the lane's, so the lane goes first
 signoff-lane:
-	$(SIGNOFF) run signoff/hzd_lane.toml --out build/signoff/hzd_lane
+	$(SIGNOFF) run signoff/hzd_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hzd_lane
 
-signoff-top: signoff-lane
-	$(SIGNOFF) run signoff/hzd_top.toml --out build/signoff/hzd_top
+signoff-top:
+	$(SIGNOFF) run signoff/hzd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hzd_top
 
-signoff: signoff-top
+# every level to GDS and its views, then sign-off and the own scripts, outside CI
+# each step runs whatever failed before it, and the verdict lists the failures
+SIGNOFF_STEPS := lane-final lane-views top-final top-views signoff-lane signoff-top \
+  lane-check-final top-check checks check-bad flat-timing flat-timing-bad idle-power idle-power-bad
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "make signoff: every step passed"; else echo "make signoff: failed:$$failed"; exit 1; fi

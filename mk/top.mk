@@ -9,9 +9,11 @@ TOP_LANE_DB ?= build/hzd_lane/3_place.odb
 TOP_LANE_VIEWS ?= build/hzd_lane/views
 
 # power grid
-# trunk widths in um, derived from the lane current in the specification
-export LANE_TRUNK_WIDTH ?= 20
-export AON_TRUNK_WIDTH ?= 20
+# total trunk widths in um, from the specification's power grid section: 175 um for each
+# VDD_LANE trunk and its VSS return, 110 um for VDD_AON, whose VSS return beside it makes
+# the east VSS 285 um; each trunk is drawn as straps of at most 25 um
+export LANE_TRUNK_WIDTH ?= 175
+export AON_TRUNK_WIDTH ?= 110
 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := $(wildcard constraints/hzd_top/*.sdc)
@@ -58,12 +60,12 @@ $(TOP_BUILD)/1_synth.v: design.json $(TOP_RTL) flow/hzd_top/config.mk constraint
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.tcl $(TOP_SDC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.tcl flow/scripts/top_trunks.tcl mk/top.mk $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_trunks.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_pdn.log flow/scripts/top_pdn.tcl
 
 top-place: $(TOP_BUILD)/3_place.odb
@@ -80,7 +82,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-top-route: $(TOP_BUILD)/5_2_route.odb
+top-route: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_global_route.tcl
@@ -88,9 +90,18 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.t
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/top_detail_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log flow/scripts/top_detail_route.tcl
 
+# repair on the extracted routed layout, rerouting what it changed
+TOP_ROUTE_SPEF := $(foreach corner,slow fast,$(TOP_BUILD)/5_2_route_$(corner).spef)
+
+$(TOP_ROUTE_SPEF) &: $(TOP_BUILD)/5_2_route.odb flow/scripts/top_extract.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_extract.log flow/scripts/top_extract.tcl
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_ROUTE_SPEF) flow/scripts/top_eco.tcl $(TOP_STAGE)
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/scripts/top_eco.tcl
+
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
+$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_1_fill.log flow/scripts/top_fill.tcl
 
 TOP_FINAL := $(foreach file,odb def v sdc,$(TOP_BUILD)/6_final.$(file))
@@ -118,3 +129,32 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_LANE_GDS) $(TOP_LANE_VI
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/6_final.odb flow/scripts/top_image.tcl
 	IMAGE_INPUT=$< IMAGE_OUTPUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/scripts/top_image.tcl
+
+# floorplan and scan targets of the routed top
+TOP_CHECK_ODB ?= $(TOP_BUILD)/6_final.odb
+
+top-check:
+	openroad -python -exit -no_init scripts/check_floorplan.py --level hzd_top --odb $(TOP_CHECK_ODB) \
+	  --limits signoff/hzd_top.limits.toml --no-settings \
+	  --pins 'west:pix*' --pins 'east:rec_*' --pins 'south:*' \
+	  --macro-orientation R90,R270 --macro-pins-face west --partition hzd_lane:R0 \
+	  --chains 5 --first-chain 16 --chain-length 700
+
+# hand-off views, timed without the driving cell and derates that the chip applies itself,
+# one session for each corner, so that no corner's clock-to-output leaks into another
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_LIBS := $(foreach corner,slow typ fast,$(TOP_VIEWS)/hzd_top_$(corner).lib)
+
+top-views: $(TOP_VIEWS)/hzd_top.lef $(TOP_VIEW_LIBS)
+
+$(TOP_VIEWS)/hzd_top_views.sdc: constraints/hzd_top/func.sdc
+	mkdir -p $(TOP_VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $@
+
+$(TOP_VIEWS)/hzd_top.lef: $(TOP_BUILD)/6_final.odb flow/scripts/top_abstract.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(OPENROAD) -log $(TOP_BUILD)/logs/7_abstract.log flow/scripts/top_abstract.tcl
+
+$(TOP_VIEW_LIBS): $(TOP_VIEWS)/hzd_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS)/hzd_top_views.sdc \
+  flow/scripts/top_timing_model.tcl $(TOP_LANE_LIBS)
+	TOP_CORNER=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_view_$*.log flow/scripts/top_timing_model.tcl

@@ -11,14 +11,16 @@ parser = argparse.ArgumentParser(description="hold a placed block and its flow s
 parser.add_argument("--level", required=True)
 parser.add_argument("--odb", required=True)
 parser.add_argument("--limits", required=True)
-parser.add_argument("--utilization", type=float, required=True, help="starting utilization in percent")
+parser.add_argument("--utilization", type=float, help="starting utilization in percent")
 parser.add_argument("--utilization-ceiling", type=float, default=70.0, help="placed utilization in percent")
-parser.add_argument("--aspect-ratio", type=float, required=True, help="width over height of the outline")
+parser.add_argument("--aspect-ratio", type=float, help="width over height of the outline, where the level has a target")
 parser.add_argument("--aspect-tolerance", type=float, default=0.05)
 parser.add_argument("--pins", action="append", required=True, help="SIDE:PATTERN, the first that matches a pin binds")
 parser.add_argument("--macro-masters", default="RM_IHPSG13_*")
-parser.add_argument("--macro-orientation", default="R0")
+parser.add_argument("--macro-orientation", default="R0", help="orientations allowed, separated by commas")
 parser.add_argument("--macro-pins-face", default="south", choices=["south", "north", "west", "east"])
+parser.add_argument("--partition", action="append", default=[], help="MASTER:ORIENTATION of a hardened block")
+parser.add_argument("--no-settings", action="store_true", help="a level without the flow's settings, such as the top")
 parser.add_argument("--macro-row", nargs="*", default=[], help="instance prefixes of a row along the north edge, west to east")
 parser.add_argument("--min-halo", type=float, default=5.0)
 parser.add_argument("--chains", type=int, required=True)
@@ -50,6 +52,9 @@ def report(item, passed, text):
 
 
 def setting(name):
+    if args.no_settings:
+        print(f"SKIP {args.level}.{name.lower()}: this level has no flow setting {name}")
+        return None
     if name not in settings or not settings[name].strip():
         report("settings", False, f"{name} is not set")
         return None
@@ -105,27 +110,41 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for i
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in blocks)
 placed = 100.0 * (cell_area + macro_area) / (core.dx() * core.dy())
 start = setting("CORE_UTILIZATION")
+if args.no_settings:
+    report("utilization", placed <= args.utilization_ceiling,
+           f"placed {placed:.1f}% (ceiling {args.utilization_ceiling:g}%)")
 if start is not None:
     report("utilization", float(start) == args.utilization and placed <= args.utilization_ceiling,
            f"start {float(start):g}% (target {args.utilization:g}%), placed {placed:.1f}% (ceiling {args.utilization_ceiling:g}%)")
 
 # aspect ratio of the outline
 ratio = die.dx() / die.dy()
-report("aspect_ratio", abs(ratio - args.aspect_ratio) <= args.aspect_tolerance * args.aspect_ratio,
-       f"{ratio:.2f}:1, {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um (target {args.aspect_ratio:g}:1)")
+outline = f"{ratio:.2f}:1, {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um"
+if args.aspect_ratio is None:
+    print(f"INFO {args.level}.aspect_ratio: {outline}, no target at this level")
+else:
+    report("aspect_ratio", abs(ratio - args.aspect_ratio) <= args.aspect_tolerance * args.aspect_ratio,
+           f"{outline} (target {args.aspect_ratio:g}:1)")
 
 # macros: orientation, pin edge, one row along the north edge
 orientation = setting("MACRO_ORIENTATION")
+allowed = args.macro_orientation.split(",")
 if orientation is not None:
-    report("macro_orientation_setting", orientation == args.macro_orientation,
+    report("macro_orientation_setting", orientation in allowed,
            f"MACRO_ORIENTATION {orientation} (target {args.macro_orientation})")
 side = {"west": 0, "south": 1, "east": 2, "north": 3}[args.macro_pins_face]
 for inst in macros:
     box = edges(inst.getBBox())
     facing = all(edges(iterm.getBBox())[side] == box[side] for iterm in inst.getITerms()
                  if iterm.getMTerm().getSigType() in ("SIGNAL", "CLOCK"))
-    report(f"macro_orientation.{name_of(inst)}", inst.getOrient() == args.macro_orientation and facing,
+    report(f"macro_orientation.{name_of(inst)}", inst.getOrient() in allowed and facing,
            f"{inst.getOrient()}, signal pins {'on' if facing else 'off'} the {args.macro_pins_face} edge")
+for rule in args.partition:
+    master, wanted = rule.split(":")
+    found = [inst for inst in blocks if inst.getMaster().getName() == master]
+    report(f"partition_orientation.{master}", bool(found) and all(inst.getOrient() == wanted for inst in found),
+           f"{len(found)} of {master}, " + ", ".join(f"{name_of(inst)} {inst.getOrient()}" for inst in found)
+           + f" (target {wanted})")
 if args.macro_row:
     tops = {inst.getBBox().yMax() for inst in macros}
     report("macro_row", tops == {core.yMax()} and len({inst.getBBox().yMin() for inst in macros}) == 1,

@@ -48,12 +48,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched after global placement"
 
-# scan ports outside shift, at the lane's own control budget
+# scan ports outside shift: inputs at the lane's own control budget, scan_out at 3.0 ns,
+# since it is read only in shift (the constraints' scan section says why)
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func", "func_iso", "bist"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "func_iso", "bist"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "func_iso", "bist"]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -108,7 +122,8 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # three taps of each rail on each TopMetal2 edge strap, as the grid stage places them
+# (build/hzd_top/supply_taps.toml, written by flow/scripts/top_pdn.tcl)
 [power]
-sources.VDD_LANE = [["TopMetal2", 60.40, 21.34], ["TopMetal2", 70.40, 21.34], ["TopMetal2", 2746.62, 21.34], ["TopMetal2", 60.40, 2712.94], ["TopMetal2", 70.40, 2712.94], ["TopMetal2", 2746.62, 2712.94]]
-sources.VDD_AON = [["TopMetal2", 2789.95, 71.34], ["TopMetal2", 2796.62, 71.34], ["TopMetal2", 2803.29, 71.34], ["TopMetal2", 2789.95, 2662.94], ["TopMetal2", 2796.62, 2662.94], ["TopMetal2", 2803.29, 2662.94]]
-sources.VSS = [["TopMetal2", 90.40, 46.34], ["TopMetal2", 2771.62, 46.34], ["TopMetal2", 2821.62, 46.34], ["TopMetal2", 90.40, 2687.94], ["TopMetal2", 2771.62, 2687.94], ["TopMetal2", 2821.62, 2687.94]]
+sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3157.95, 21.34], ["TopMetal2", 3260.45, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3209.20, 2712.94]]
+sources.VDD_AON = [["TopMetal2", 3548.37, 71.34], ["TopMetal2", 3591.70, 71.34], ["TopMetal2", 3635.03, 71.34], ["TopMetal2", 3548.37, 2662.94], ["TopMetal2", 3591.70, 2662.94], ["TopMetal2", 3635.03, 2662.94]]
+sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3419.20, 46.34], ["TopMetal2", 3726.70, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3419.20, 2687.94], ["TopMetal2", 3726.70, 2687.94]]

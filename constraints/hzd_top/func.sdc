@@ -65,12 +65,14 @@ set_output_delay {*}$tck_outside -max 20.0 $jtag_outputs
 set_output_delay {*}$tck_outside -min 0.0 $jtag_outputs
 
 # scan, south edge
-# the scan ports stand still in operation and keep the partition's control budget,
-# so that the partition's own scan arcs stay timed against clk_pix
+# the scan ports stand still in operation and keep the partition's control budget on inputs,
+# so that the partition's own scan arcs stay timed against clk_pix; scan_out is read only in
+# shift, so outside it its budget is 3.0 ns, which leaves a chain tail in lane 0 the die's
+# height to reach the south edge before the clock tree is built
 set scan_inputs [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$pix_outside -max 4.0 $scan_inputs
 set_input_delay {*}$pix_outside -min 0.0 $scan_inputs
-set_output_delay {*}$pix_outside -max 4.0 [get_ports scan_out]
+set_output_delay {*}$pix_outside -max 3.0 [get_ports scan_out]
 set_output_delay {*}$pix_outside -min 0.0 [get_ports scan_out]
 
 # resets, south edge

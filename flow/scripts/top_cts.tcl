@@ -35,13 +35,17 @@ proc add_clock_cell {master name input_net x y} {
 }
 
 # root clock gates beside their clock pins, one row apart, each with the cell that drives its enable
-# they are firm, since the tree builder would move them to the middle of their loads
+# they are firm, since the tree builder would move them to the middle of their loads, and so the
+# legalizer won't flip them to their row's orientation either
 set row 0
 foreach {clock gate_name} {clk_pix u_clock_reset.u_pix_gate.u_cell clk_cfg u_clock_reset.u_cfg_gate.u_cell} {
   lassign [clock_pin_location $clock] pin_x pin_y
   lassign [snap_to_row $pin_x $pin_y] x y
   set y [expr {$y + $row * $row_height}]
   set gate [$block findInst $gate_name]
+  foreach site_row [$block getRows] {
+    if {[lindex [$site_row getOrigin] 1] == $y} { $gate setOrient [$site_row getOrient] }
+  }
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
   set enable [[[$gate findITerm GATE] getNet] getFirstOutput]

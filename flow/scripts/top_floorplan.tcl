@@ -66,12 +66,13 @@ set lane_trunk_width $::env(LANE_TRUNK_WIDTH)
 set aon_trunk_width $::env(AON_TRUNK_WIDTH)
 set port_band 30.0
 set aon_strap_width 5.0
-set west_strip [expr {$port_band + $aon_strap_width + 2 * $lane_trunk_width + 3 * $trunk_spacing + $trunk_clearance}]
+source [file dirname [info script]]/top_trunks.tcl
+set west_strip [expr {$port_band + $aon_strap_width + 2 * [trunk_span $lane_trunk_width] + 3 * $trunk_spacing + $trunk_clearance}]
 set west_strip [snap $west_strip $site_width]
 
 # east strip: VDD_LANE, VSS, VDD_AON and VSS trunks
 # pdngen wants a stripe's offset plus its full width inside the core, so the last trunk keeps 20 um clear
-set east_strip [expr {$trunk_clearance + 2 * $lane_trunk_width + 2 * $aon_trunk_width + 4 * $trunk_spacing + 20.0}]
+set east_strip [expr {$trunk_clearance + 2 * [trunk_span $lane_trunk_width] + 2 * [trunk_span $aon_trunk_width] + 4 * $trunk_spacing + 20.0}]
 set east_strip [snap $east_strip $site_width]
 
 # east region: clamps, logic beside the record srams, the srams

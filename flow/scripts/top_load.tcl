@@ -57,6 +57,7 @@ proc report_register_clocks {stage} {
 
 # hold endpoints that repair_timing leaves (RSZ-0064), each given a delay cell ahead of its pin
 # where setup allows; insert_buffer crashed on these load pins, so the cells are wired in odb
+# parasitics: how the nets are estimated again after each round, or none on extracted ones
 proc mend_hold {prefix margin parasitics} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
@@ -80,7 +81,9 @@ proc mend_hold {prefix margin parasitics} {
       incr mended
     }
     if {!$mended} break
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
   }
   puts "$prefix: $count delay cells at hold endpoints"
 }

@@ -52,15 +52,17 @@ set aon_trunk_width $::env(AON_TRUNK_WIDTH)
 set trunk_spacing 5.0
 set aon_strap_width 5.0
 
-set x [expr {$column_x0 - 10.0 - 2 * $lane_trunk_width - $trunk_spacing}]
+source [file dirname [info script]]/top_trunks.tcl
+set lane_span [trunk_span $lane_trunk_width]
+set x [expr {$column_x0 - 10.0 - 2 * $lane_span - $trunk_spacing}]
 set trunks [list [list VDD_AON [expr {$x - $trunk_spacing - $aon_strap_width}] $aon_strap_width]]
 lappend trunks [list VDD_LANE $x $lane_trunk_width]
-lappend trunks [list VSS [expr {$x + $lane_trunk_width + $trunk_spacing}] $lane_trunk_width]
+lappend trunks [list VSS [expr {$x + $lane_span + $trunk_spacing}] $lane_trunk_width]
 
 set x [expr {$sram_x1 + 20.0}]
 foreach net {VDD_LANE VSS VDD_AON VSS} width [list $lane_trunk_width $lane_trunk_width $aon_trunk_width $aon_trunk_width] {
   lappend trunks [list $net $x $width]
-  set x [expr {$x + $width + $trunk_spacing}]
+  set x [expr {$x + [trunk_span $width] + $trunk_spacing}]
 }
 if {[lindex $trunks 0 1] < $core_x0 + 20.0 || $x > $core_x1} {
   error "the trunks do not fit in the strips beside the column and the srams"
@@ -69,8 +71,12 @@ if {[lindex $trunks 0 1] < $core_x0 + 20.0 || $x > $core_x1} {
 # a single stripe's offset is its centre line
 foreach trunk $trunks {
   lassign $trunk net x width
-  add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width $width \
-    -offset [expr {$x + $width / 2 - $core_x0}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1
+  lassign [trunk_straps $width] count strap
+  for {set k 0} {$k < $count} {incr k} {
+    set strap_x [expr {$x + $k * ($strap + $::trunk_strap_gap)}]
+    add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width $strap \
+      -offset [expr {$strap_x + $strap / 2 - $core_x0}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1
+  }
 }
 
 # VDD_AON and VSS straps on TopMetal1 over the top's logic and the record srams
@@ -138,10 +144,13 @@ foreach net {VDD_LANE VDD_AON VSS} {
   foreach strap $edge_straps {
     lassign $strap strap_net y
     if {$strap_net ne $net} continue
-    foreach trunk $rail_trunks count $counts {
+    # the south edge takes the north's counts in reverse, so that each trunk gets three taps
+    set strap_counts [expr {$y < ($core_y0 + $core_y1) / 2 ? [lreverse $counts] : $counts}]
+    foreach trunk $rail_trunks count $strap_counts {
       lassign $trunk - x width
+      set span [trunk_span $width]
       for {set k 0} {$k < $count} {incr k} {
-        set tap_x [expr {$x + $width * ($k + 0.5) / $count}]
+        set tap_x [expr {$x + $span * ($k + 0.5) / $count}]
         lappend points [format {["TopMetal2", %.2f, %.2f]} $tap_x $y]
         set pin [odb::dbBPin_create $bterm]
         set corners [list [expr {$tap_x - 2.5}] [expr {$y - 2.5}] [expr {$tap_x + 2.5}] [expr {$y + 2.5}]]

@@ -1,0 +1,59 @@
+set ::clock_tree_built 1
+set stage_input build/hzd_top/5_2_route.odb
+source [file dirname [info script]]/top_load.tcl
+
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner build/hzd_top/5_2_route_$corner.spef
+}
+report_slack "post-route repair" ", before repair"
+report_check_types -max_slew -max_capacitance -violators
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# slew and capacitance on the routed wires, some of which detour to three times their estimate
+# it counts antenna diodes as fanout, so a few nets with diodes are split that need not be
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+
+# setup and hold on the extracted layout, hold with scan enable free as before
+# pin swaps and removals would leave wires on the wrong pins
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+mend_hold hold_eco 0.04 ""
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+# the nets of new, resized or moved cells lose their wires, so that the router takes them afresh
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "post-route repair: $rerouted nets to route again"
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc build/hzd_top/5_3_eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route -output_drc build/hzd_top/5_3_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file build/hzd_top/5_3_eco_antennas.rpt
+
+write_db build/hzd_top/5_3_eco.odb
