@@ -298,15 +298,30 @@ def pix_reset_case(rng):
     return table_variants_case(rng, 2)
 
 
+def gap_lane(line, column):
+    """Flat die with one bright test pixel, flagged by the three centres around it on lines line - 1 to line + 1."""
+    lane = flat_lane(line + 3, 100)
+    lane.test[line][column] = 200
+    return lane
+
+
 def bist_case(rng):
-    """Centre line 6 is quiet, so the BIST request can land on input line 8 between two flagged lines."""
+    """Centre line 6 is quiet, so the BIST request can land on input line 8 between two flagged lines.
+
+    The third image stops input line 5 at column 250 for a BIST run. Before the gap, only centre line 2 reaches
+    the bright pixel on line 3; centre line 3 would reach it only from column 251, which the lanes must ignore.
+    """
     case = Case()
     case.images.append([textured_lane(rng, 12, lane, 0.4, quiet_lines=(5, 6, 7)) for lane in range(LANES)])
     case.images.append([dense_lane(rng, 6) for _ in range(LANES)])
+    case.images.append([gap_lane(3, 250) for _ in range(LANES)])
     case.tables.append(random_table(rng, 20, 60))
-    case.sets.append((0, 0))
+    case.sets += [(0, 0), (2, 0)]
     case.evaluate()
     check_merge(case, 0)
+    check_merge(case, 1, largest=3)
+    if count(case, 1, lines=[2]) != 3 * LANES or count(case, 1, lines=[3]) != 3 * LANES:
+        raise SystemExit("bist gap image does not flag three centres of lines 2 and 3 in every lane")
     if count(case, 0, lines=[6]):
         raise SystemExit("bist image flags centre line 6")
     if not 200 <= count(case, 0, lines=range(2, 6)) <= 1000:
