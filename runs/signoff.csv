@@ -1,0 +1,15 @@
+name,figure,value
+hzd_lane,bench_latency_cycles,1046
+hzd_lane,bench_mpixels_per_s,450.03
+hzd_lane,cell_area_um2,327214
+hzd_lane,core_area_um2,1.35317e+06
+hzd_lane,die_area_um2,1.41455e+06
+hzd_lane,excepted_endpoints,0
+hzd_lane,exceptions,3
+hzd_lane,hold_slack_ns,0.048506
+hzd_lane,period_ns,8.68
+hzd_lane,power_mw,44.5362
+hzd_lane,setup_slack_ns,0.128356
+hzd_lane,synth_cells,16266
+hzd_lane,timed_endpoints,22418
+hzd_lane,wire_length_um,1.05552e+06
