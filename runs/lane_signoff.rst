@@ -29,4 +29,4 @@ Lane sign-off
 
 The measured workload power is 44.5 mW, against the 80 mW that the specification assumed when it sized the top's trunks, so the trunks drawn at the specified widths carry about 55% of the current they were sized for.
 
-The flow's own figures after each stage match the earlier record of this lane (``lane_route``), stage by stage, to the picosecond: the flow repeats exactly at six threads.
+The flow's own slack figures after the clock tree, global route and post-route repair stages equal those in the earlier record of this lane (``lane_route``), and sign-off's slack equals the earlier run's, so the flow repeats at six threads.
