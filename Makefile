@@ -9,6 +9,7 @@ include mk/verif.mk
 include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
+include mk/flat.mk
 include mk/signoff.mk
 
 clean:

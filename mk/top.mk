@@ -82,7 +82,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-top-route: $(TOP_BUILD)/5_3_eco.odb
+top-route: $(TOP_BUILD)/5_4_eco.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_global_route.tcl
@@ -90,18 +90,23 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.t
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/top_detail_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log flow/scripts/top_detail_route.tcl
 
-# repair on the extracted routed layout, rerouting what it changed
-TOP_ROUTE_SPEF := $(foreach corner,slow fast,$(TOP_BUILD)/5_2_route_$(corner).spef)
+# two rounds of repair on the extracted routed layout, each rerouting what it changed,
+# since the rerouted nets of the first round can detour past its limits
+TOP_ECO_SCRIPTS := flow/scripts/top_extract.tcl flow/scripts/top_clock_drivers.tcl flow/scripts/top_eco.tcl $(TOP_STAGE)
+top_eco_round = \
+	ECO_SOURCE=$(1) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_extract.log flow/scripts/top_extract.tcl && \
+	ECO_SOURCE=$(1) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_clock_drivers.log flow/scripts/top_clock_drivers.tcl && \
+	ECO_SOURCE=$(1) ECO_OUTPUT=$(2) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(2).log flow/scripts/top_eco.tcl
 
-$(TOP_ROUTE_SPEF) &: $(TOP_BUILD)/5_2_route.odb flow/scripts/top_extract.tcl $(TOP_STAGE)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_extract.log flow/scripts/top_extract.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,5_2_route,5_3_eco)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_ROUTE_SPEF) flow/scripts/top_eco.tcl $(TOP_STAGE)
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_eco.log flow/scripts/top_eco.tcl
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,5_3_eco,5_4_eco)
 
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_3_eco.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
+$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_4_eco.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_1_fill.log flow/scripts/top_fill.tcl
 
 TOP_FINAL := $(foreach file,odb def v sdc,$(TOP_BUILD)/6_final.$(file))

@@ -41,6 +41,51 @@ lef = "build/hzd_lane/views/hzd_lane.lef"
 gds = "build/hzd_lane/6_final.gds"
 lib = { slow = "build/hzd_lane/views/hzd_lane_slow.lib", typical = "build/hzd_lane/views/hzd_lane_typ.lib", fast = "build/hzd_lane/views/hzd_lane_fast.lib" }
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[2]", "cfg_wstrb[3]"]
+reason = "no register field reaches above bit 11, so the upper data bits and their byte strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tlast"]
+reason = "every record is a packet of its own, so rec_tlast is 1 on every transfer"
+
+# clock domain crossings
+# clk_cfg is clk_pix divided by two, so only tck and the raw resets cross into clk_pix
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q"]
+reason = "rst_pix_n is asserted asynchronously and released through two-stage reset synchronisers in clk_pix"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta"]
+reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_mbist.started", "u_mbist.busy", "u_mbist.done"]
+reason = "the BIST start handshake between tck and clk_pix, each level through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.not_tested"]
+reason = "the result bits are held from the end of a run until the next start, and the TAP captures them only while its synchronised done is 1 and it sees no run busy"
+
 # the top's own chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

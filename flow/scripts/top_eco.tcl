@@ -1,10 +1,11 @@
 set ::clock_tree_built 1
-set stage_input build/hzd_top/5_2_route.odb
+set source $::env(ECO_SOURCE)
+set stage_input build/hzd_top/$source.odb
 source [file dirname [info script]]/top_load.tcl
 
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner build/hzd_top/5_2_route_$corner.spef
+  read_spef -corner $corner build/hzd_top/${source}_$corner.spef
 }
 report_slack "post-route repair" ", before repair"
 report_check_types -max_slew -max_capacitance -violators
@@ -13,6 +14,22 @@ set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# clock buffers that the typical-corner survey found near the clock pin slew limit, one size up
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set file [open build/hzd_top/${source}_clock_drivers.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  set index [lsearch $sizes [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    puts "post-route repair: clock driver $name is [[$inst getMaster] getName], left as it is"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  puts "post-route repair: clock driver $name now [lindex $sizes [expr {$index + 1}]]"
+}
+close $file
 
 # slew and capacitance on the routed wires, some of which detour to three times their estimate
 # it counts antenna diodes as fanout, so a few nets with diodes are split that need not be
@@ -48,12 +65,12 @@ puts "post-route repair: $rerouted nets to route again"
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc build/hzd_top/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc build/hzd_top/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp
   global_connect
-  detailed_route -output_drc build/hzd_top/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc build/hzd_top/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 }
-check_antennas -report_file build/hzd_top/5_3_eco_antennas.rpt
+check_antennas -report_file build/hzd_top/$::env(ECO_OUTPUT)_antennas.rpt
 
-write_db build/hzd_top/5_3_eco.odb
+write_db build/hzd_top/$::env(ECO_OUTPUT).odb
