@@ -97,3 +97,8 @@ Each row is a fault shown by working a concrete case through the design, with it
      - minor
      - ``rec_tlast`` is 1 on every record.
      - stream checks of every run
+   * - DR-18
+     - ``tck`` stopped for a whole BIST run leaves the TAP's start request up, because the TAP never sees the run in progress, and the ``MBIST`` register reads busy and refuses every start until ``trst_n``.
+     - serious
+     - The start is a four-phase handshake. The BIST controller holds its acknowledge while it sees the request, the TAP drops the request when it sees the acknowledge, and the TAP's busy comes from the request, the acknowledge and a synchronised copy of the controller's busy state.
+     - bist

@@ -414,6 +414,8 @@ The instruction register has 4 bits and captures 0101. Any code not listed selec
 
 Bit 0 of a data register is shifted out first.
 
+The ``MBIST`` register captures busy from the update that starts a run until the run has ended. Busy then falls and done rises together, three or four rising edges of ``tck`` after the end of the run. ``tck`` may be stopped during a run. The TAP then finishes the start handshake when ``tck`` runs again, and the register reads busy for up to five ``tck`` cycles and five clk_pix cycles after ``tck`` resumes before it reads done. No ``trst_n`` is needed before the next run.
+
 Test mode
 ---------
 

@@ -172,7 +172,7 @@ A line of 512 cycles takes 4.44 us, which is the line time of 2,000 pixels at 22
 
 clk_cfg rises with every second rising edge of clk_pix at the block's boundary, and both clocks are defined at their own ports with aligned edges. Paths between them are ordinary synchronous paths of one clk_pix period in either direction and need no synchroniser or exception. Chip integration must keep the skew of the outside divider within the clock uncertainty. A clk_cfg register sees only every second clk_pix cycle. Every single-cycle clk_pix event that a clk_cfg register must take, such as a drop or the end of a BIST run, is therefore held for two clk_pix cycles.
 
-tck is asynchronous to both. The BIST start crosses from tck to clk_pix through a synchroniser, and the busy and done bits cross back through synchronisers. The fail and not-tested bits are captured by the TAP only while no run is busy, when they are stable.
+tck is asynchronous to both. The BIST start crosses from tck to clk_pix as a four-phase handshake, so that it works at any ratio of the two clocks and also when tck stops during a run. The TAP raises its start request and holds it until it sees the acknowledge. ``hzd_mbist`` raises the acknowledge when it starts the run and holds it until it sees the request fall. The request crosses to clk_pix through one synchroniser. The acknowledge, the controller's busy state and its done bit cross back to tck through one synchroniser each. The TAP reads busy while its request, the acknowledge or the synchronised busy state is 1, and for one tck cycle after. Busy falls and done rises in the same clk_pix cycle, and their synchronisers can resolve that change one tck cycle apart, so the extra cycle makes the TAP see done before busy falls. The fail and not-tested bits are captured by the TAP only while no run is busy, when they are stable.
 
 .. list-table::
    :header-rows: 1

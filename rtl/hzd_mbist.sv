@@ -49,12 +49,11 @@ module hzd_mbist (
   logic [2:0] element;
   logic       second_access;
   logic [8:0] address;
-  logic       request_seen;
   logic       start;
   logic       finishing;
 
-  assign start = request && !request_seen && !busy;
-  assign wake = busy || request != request_seen;
+  assign start = request && !started && !busy;
+  assign wake = busy || request != started;
   assign finishing = state == DISABLED && wait_count == SETTLE_CYCLES - 6'd1;
 
   // march c-: w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0
@@ -84,12 +83,9 @@ module hzd_mbist (
       element <= '0;
       second_access <= 1'b0;
       address <= '0;
-      request_seen <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      started <= 1'b0;
     end else begin
-      request_seen <= request;
       case (state)
         IDLE: begin
           if (start) begin
@@ -97,7 +93,6 @@ module hzd_mbist (
             wait_count <= '0;
             busy <= 1'b1;
             done <= 1'b0;
-            started <= 1'b1;
           end
         end
         DRAIN: begin
@@ -163,6 +158,17 @@ module hzd_mbist (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // acknowledge to the tap, held until its request falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (start) begin
+      started <= 1'b1;
+    end else if (!request) begin
+      started <= 1'b0;
     end
   end
 

@@ -8,6 +8,7 @@ module hzd_tap (
 
   output logic        bist_request,
   input  logic        bist_started,
+  input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [13:0] bist_fail,
   input  logic [3:0]  bist_not_tested
@@ -70,6 +71,8 @@ module hzd_tap (
 
   // bist status from the pixel clock
   logic started_sync;
+  logic active_sync;
+  logic active_hold;
   logic done_sync;
   logic run_busy;
   logic run_done;
@@ -81,6 +84,13 @@ module hzd_tap (
     .q(started_sync)
   );
 
+  hzd_sync u_active (
+    .clk(tck),
+    .rst_n(trst_n),
+    .d(bist_busy),
+    .q(active_sync)
+  );
+
   hzd_sync u_done (
     .clk(tck),
     .rst_n(trst_n),
@@ -88,10 +98,18 @@ module hzd_tap (
     .q(done_sync)
   );
 
-  // started and done never change together, so the two synchronisers
-  // cannot show a state that the run did not pass through
-  assign run_busy = bist_request || (started_sync && !done_sync);
-  assign run_done = done_sync && !bist_request;
+  // hold busy one tck longer, because busy and done change together and their
+  // synchronisers can resolve the change one tck apart
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      active_hold <= 1'b0;
+    end else begin
+      active_hold <= active_sync;
+    end
+  end
+
+  assign run_busy = bist_request || started_sync || active_sync || active_hold;
+  assign run_done = done_sync && !run_busy;
 
   // instruction register
   logic [3:0] ir_shift;
@@ -141,13 +159,13 @@ module hzd_tap (
     end
   end
 
-  // bist start, held until the pixel side reports the run
+  // bist start, held until the pixel side acknowledges it
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == UPDATE_DR && instruction == MBIST && dr_shift[0] && !run_busy) begin
       bist_request <= 1'b1;
-    end else if (started_sync && !done_sync) begin
+    end else if (started_sync) begin
       bist_request <= 1'b0;
     end
   end

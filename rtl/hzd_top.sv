@@ -313,6 +313,7 @@ module hzd_top (
     .tdo_en(tdo_en),
     .bist_request(bist_request),
     .bist_started(bist_started),
+    .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
     .bist_not_tested(bist_not_tested)
