@@ -10,6 +10,7 @@ include mk/lane.mk
 include mk/top.mk
 include mk/checks.mk
 include mk/flat.mk
+include mk/power.mk
 include mk/signoff.mk
 
 clean:

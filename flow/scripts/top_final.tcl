@@ -11,8 +11,8 @@ write_sdc -no_timestamp build/hzd_top/6_final.sdc
 
 # parasitics at each corner: nominal rules, capacitance spread as between the kit's other rule sets
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef build/hzd_top/6_final_$corner.spef
 }
