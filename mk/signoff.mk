@@ -39,7 +39,7 @@ signoff-top:
 # every level to GDS and its views, then sign-off and the own scripts, outside CI
 # each step runs whatever failed before it, and the verdict lists the failures
 SIGNOFF_STEPS := lane-final lane-views top-final top-views signoff-lane signoff-top \
-  lane-check-final top-check checks check-bad flat-timing flat-timing-bad idle-power idle-power-bad
+  lane-check-final top-check top-check-bad checks check-bad flat-timing flat-timing-bad idle-power idle-power-bad
 
 signoff:
 	@failed=""; \

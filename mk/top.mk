@@ -139,11 +139,22 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/6_final.odb flow/scripts/top_image.tcl
 TOP_CHECK_ODB ?= $(TOP_BUILD)/6_final.odb
 
 top-check:
-	openroad -python -exit -no_init scripts/check_floorplan.py --level hzd_top --odb $(TOP_CHECK_ODB) \
-	  --limits signoff/hzd_top.limits.toml --no-settings \
-	  --pins 'west:pix*' --pins 'east:rec_*' --pins 'south:*' \
-	  --macro-orientation R90,R270 --macro-pins-face west --partition hzd_lane:R0 \
-	  --chains 5 --first-chain 16 --chain-length 700
+	$(TOP_CHECK) --odb $(TOP_CHECK_ODB)
+
+# a bad layout that the check must fail: record bank 1 with its pins facing away from the merge
+top-check-bad:
+	mkdir -p $(TOP_BUILD)/reports
+	CASE_INPUT=$(TOP_CHECK_ODB) CASE_OUTPUT=$(TOP_BUILD)/check_macro_orientation.odb \
+	  openroad -exit -no_init tests/cases/hzd_top_macro_orientation.tcl
+	if $(TOP_CHECK) --odb $(TOP_BUILD)/check_macro_orientation.odb > $(TOP_BUILD)/reports/check_macro_orientation.txt 2>&1; then \
+	  echo "top-check-bad: the turned record bank passed"; exit 1; fi
+	grep -E '^FAIL hzd_top.macro_orientation.u_record_buffer.bank\[1\]' $(TOP_BUILD)/reports/check_macro_orientation.txt
+
+TOP_CHECK = openroad -python -exit -no_init scripts/check_floorplan.py --level hzd_top \
+  --limits signoff/hzd_top.limits.toml --no-settings \
+  --pins 'west:pix*' --pins 'east:rec_*' --pins 'south:*' \
+  --macro-orientation R90,R270 --macro-pins-face west --partition hzd_lane:R0 \
+  --chains 5 --first-chain 16 --chain-length 700
 
 # hand-off views, timed without the driving cell and derates that the chip applies itself,
 # one session for each corner, so that no corner's clock-to-output leaks into another
