@@ -150,7 +150,7 @@ foreach net {VDD_LANE VDD_AON VSS} {
       lassign $trunk - x width
       set span [trunk_span $width]
       for {set k 0} {$k < $count} {incr k} {
-        set tap_x [expr {$x + $span * ($k + 0.5) / $count}]
+        set tap_x [expr {round(($x + $span * ($k + 0.5) / $count) * 100) / 100.0}]
         lappend points [format {["TopMetal2", %.2f, %.2f]} $tap_x $y]
         set pin [odb::dbBPin_create $bterm]
         set corners [list [expr {$tap_x - 2.5}] [expr {$y - 2.5}] [expr {$tap_x + 2.5}] [expr {$y + 2.5}]]
