@@ -138,8 +138,11 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/6_final.odb flow/scripts/top_image.tcl
 # floorplan and scan targets of the routed top
 TOP_CHECK_ODB ?= $(TOP_BUILD)/6_final.odb
 
+# the supply sources that sign-off reads must be the taps that the grid stage drew
 top-check:
 	$(TOP_CHECK) --odb $(TOP_CHECK_ODB)
+	sed -n '/^\[power\]/,$$p' signoff/hzd_top.toml | diff - $(TOP_BUILD)/supply_taps.toml \
+	  || { echo "top-check: signoff/hzd_top.toml [power] differs from $(TOP_BUILD)/supply_taps.toml"; exit 1; }
 
 # a bad layout that the check must fail: record bank 1 with its pins facing away from the merge
 top-check-bad:

@@ -77,7 +77,7 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      -
-     - checks
+     - checks_placed
    * - bench, RTL
      - simulation
      -
@@ -87,5 +87,46 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - bench
+   * - lane, clean rebuild
+     - GDS, SIGNOFF PASS
+     - +0.128 ns (sign-off)
+     - 0
+     - +0.049 ns (sign-off)
+     - 0
+     - 0, LVS clean
+     - 327,214 um2 cells, 57.6%
+     - lane_signoff
+   * - top, first pass to GDS
+     - GDS, sign-off failed 5 groups
+     - -0.010 ns (sign-off)
+     - -0.010 ns
+     - +0.052 ns (flow, fast)
+     - 0
+     - 4 off-grid tap pins, LVS clean
+     - die 3,827.04 x 2,744.28 um
+     - top_route
+   * - top, second pass to GDS
+     - GDS, sign-off
+     - +0.466 ns (flow, extracted)
+     - 0
+     - +0.045 ns (flow, fast)
+     - 0
+     - see top_route
+     - die 3,826.56 x 2,744.28 um, 60.6%
+     - top_route
+   * - own checks, final netlists
+     - simulation and sta
+     - +0.470 ns (flat)
+     - 0
+     - +0.045 ns (flat)
+     -
+     -
+     -
+     - checks
 
-The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage. The top's run on the routed lane's views was in its detailed route when this table was written.
+The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b427cec, whose only change to the units since commit e5bc975 is the four-phase BIST handshake of DR-18, found by a bench run with tck stopped. The second top pass, its sign-off and the own checks on its final netlists call for no further RTL change. Coverage and mutants run in CI at both levels (``make test``), and any later RTL change needs a reason from a report, a review finding or a failing test.

@@ -41,4 +41,57 @@ Sign-off on this layout failed four groups:
 
 Every other group passed, among them equiv, rtl, gatesim, bench, coverage, mutants, power, grid, routing, antenna and LVS. The static drop was 0.37% on VDD_LANE, 0.53% on VDD_AON and 0.34% on VSS (limit 1.0%).
 
-The project's own flat timing across both levels passed on this layout at +0.073 ns setup and +0.049 ns hold, and the idle power check read 4.2% (``flat_timing`` and ``idle_power`` records).
+The project's own flat timing across both levels passed on this layout at +0.073 ns setup and +0.049 ns hold, and the idle power check read 4.2%, both during their development.
+
+Second pass
+-----------
+
+The second pass, at commit b427cec with the four-phase BIST handshake (DR-18), the second post-route repair round, the typical-corner extraction fixed and the tap pins on the grid, took 58 minutes from synthesis to the views. The die is 3,826.56 x 2,744.28 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - placement, ideal clocks
+     - +0.03 ns
+     - not run
+     - not run
+     - not run
+   * - clock tree, before repair
+     - -0.510 ns
+     - -0.182 ns
+     - +1.322 ns
+     - -0.092 ns
+   * - clock tree
+     - -0.035 ns
+     - +0.056 ns
+     - +1.734 ns
+     - +0.041 ns
+   * - global route
+     - +0.053 ns
+     - +0.054 ns
+     - +2.627 ns
+     - +0.031 ns
+   * - routed and extracted, before repair
+     - +0.466 ns
+     - -0.220 ns
+     - +3.226 ns
+     - -0.237 ns
+   * - second repair round, before repair
+     - +0.466 ns
+     - +0.128 ns
+     - +3.231 ns
+     - +0.002 ns
+   * - final, extracted
+     - +0.466 ns
+     - +0.128 ns
+     - +3.231 ns
+     - +0.045 ns
+
+The first repair round upsized one clock buffer (``clkbuf_4_7__f_clk_pix_regs``, whose ``u_table_copy.tbl_wr[0]`` pin read 148.4 ps at the typical corner), repaired hold, and routed 399 nets again. The second round found no clock pin within 20 ps of the limit, repaired the fast-corner hold of +0.002 ns, and routed 24 nets again. Detailed routing ended with no violation, and the layout holds 548 antenna diodes, at the partitions' inputs and from antenna repair.
+
+At the slow corner the top's clk_pix registers are clocked 3.744 to 4.238 ns after the port (mean 3.911 ns, 0.494 ns apart over 2,194 registers) and its clk_cfg registers 4.379 to 4.475 ns. The lanes' clock pins are reached about 1.4 ns after the port. Flat timing, which traces the lanes' own trees, puts the lanes' registers at 3.23 to 4.04 ns (means 3.52 to 3.75 ns) against 3.52 to 4.04 ns for the top's registers, midway between early and late arrival.

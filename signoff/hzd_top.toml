@@ -169,6 +169,6 @@ load_ff = 20
 # three taps of each rail on each TopMetal2 edge strap, as the grid stage places them
 # (build/hzd_top/supply_taps.toml, written by flow/scripts/top_pdn.tcl)
 [power]
-sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3157.95, 21.34], ["TopMetal2", 3260.45, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3209.20, 2712.94]]
-sources.VDD_AON = [["TopMetal2", 3548.37, 71.34], ["TopMetal2", 3591.70, 71.34], ["TopMetal2", 3635.03, 71.34], ["TopMetal2", 3548.37, 2662.94], ["TopMetal2", 3591.70, 2662.94], ["TopMetal2", 3635.03, 2662.94]]
-sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3419.20, 46.34], ["TopMetal2", 3726.70, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3419.20, 2687.94], ["TopMetal2", 3726.70, 2687.94]]
+sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3157.47, 21.34], ["TopMetal2", 3259.97, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3208.72, 2712.94]]
+sources.VDD_AON = [["TopMetal2", 3547.89, 71.34], ["TopMetal2", 3591.22, 71.34], ["TopMetal2", 3634.55, 71.34], ["TopMetal2", 3547.89, 2662.94], ["TopMetal2", 3591.22, 2662.94], ["TopMetal2", 3634.55, 2662.94]]
+sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3418.72, 46.34], ["TopMetal2", 3726.22, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3418.72, 2687.94], ["TopMetal2", 3726.22, 2687.94]]
