@@ -384,6 +384,6 @@ TopMetal1 wider than 30 um needs slits (SG13G2 layout rules, rule Slt.c.TM1), so
 
 The east strip carries the top's own current as well. The top is assumed to take 50 mW at full load (estimate), 21 mW of it in the two record banks at 91.4 uW/MHz per access with one write and one read per cycle, so 42 mA. Most of this load is at mid-height in the merge and the record buffer. A load concentrated at the middle of a trunk fed from both ends drops twice as much as an even load, dV = I x Rs x H / (4 x W), which gives about 110 um for the VDD_AON trunk. The east VSS trunk returns the east half of the lane current and the top's current, whose drops add, and needs about 285 um. The east VDD_LANE trunk is 175 um like the west one.
 
-In the layout the east VSS is drawn as two trunks, 175 um beside the east VDD_LANE trunk and 110 um beside the VDD_AON trunk, and the trunks with their slits make the die 3,827 um wide.
+In the layout the east VSS is drawn as two trunks, 175 um beside the east VDD_LANE trunk and 110 um beside the VDD_AON trunk, and the trunks with their slits make the die 3,826.56 um wide.
 
-The measured workload power of a lane is 44.5 mW at the typical corner, about 55% of the estimate, so the lane trunks carry about 37 mA a lane against the 67 mA they were sized for. The widths are kept. Sign-off at the top, with the six taps of each rail as sources, reads a drop of 0.37% on VDD_LANE, 0.53% on VDD_AON and 0.34% on VSS against the top's 1.0%, and the lane's own drop is 0.06% against its 0.6%. Narrower trunks would save die width, but were not tried.
+The measured workload power of a lane is 44.5 mW at the typical corner, about 55% of the estimate, so the lane trunks carry about 37 mA a lane against the 67 mA they were sized for. The widths are kept. Sign-off at the top, with the six taps of each rail as sources, reads a drop of 0.37% on VDD_LANE, 0.53% on VDD_AON and 0.32% on VSS against the top's 1.0%, and the lane's own drop is 0.06% against its 0.6%. Narrower trunks would save die width, but were not tried.

@@ -106,12 +106,12 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - die 3,827.04 x 2,744.28 um
      - top_route
    * - top, second pass to GDS
-     - GDS, sign-off
-     - +0.466 ns (flow, extracted)
+     - GDS, SIGNOFF PASS
+     - +0.464 ns (sign-off)
      - 0
-     - +0.045 ns (flow, fast)
+     - +0.045 ns (sign-off)
      - 0
-     - see top_route
+     - 0, LVS clean
      - die 3,826.56 x 2,744.28 um, 60.6%
      - top_route
    * - own checks, final netlists

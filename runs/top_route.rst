@@ -95,3 +95,36 @@ The second pass, at commit b427cec with the four-phase BIST handshake (DR-18), t
 The first repair round upsized one clock buffer (``clkbuf_4_7__f_clk_pix_regs``, whose ``u_table_copy.tbl_wr[0]`` pin read 148.4 ps at the typical corner), repaired hold, and routed 399 nets again. The second round found no clock pin within 20 ps of the limit, repaired the fast-corner hold of +0.002 ns, and routed 24 nets again. Detailed routing ended with no violation, and the layout holds 548 antenna diodes, at the partitions' inputs and from antenna repair.
 
 At the slow corner the top's clk_pix registers are clocked 3.744 to 4.238 ns after the port (mean 3.911 ns, 0.494 ns apart over 2,194 registers) and its clk_cfg registers 4.379 to 4.475 ns. The lanes' clock pins are reached about 1.4 ns after the port. Flat timing, which traces the lanes' own trees, puts the lanes' registers at 3.23 to 4.04 ns (means 3.52 to 3.75 ns) against 3.52 to 4.04 ns for the top's registers, midway between early and late arrival.
+
+``signoff run signoff/hzd_top.toml --record`` on this layout, with the lane's own run (SIGNOFF PASS on the frozen RTL) beside it, gave SIGNOFF PASS with 30 checks passed and none failed, in 63 minutes at six jobs, most of it in DRC. Its figures are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner
+     - +0.464 ns (func and bist, slow)
+   * - hold slack, worst mode and corner
+     - +0.045 ns (fast)
+   * - clock latency, skew and slew
+     - 4.196 ns, 0.470 ns over the top's own registers, 117 ps at the typical corner
+   * - registers on port paths
+     - within 0.311 ns of the mean latency
+   * - workload power, typical corner
+     - 197.8 mW, of which 178.3 mW in macros (178.1 mW the four lanes at their own run's 44.5 mW) and 8.3 mW in the top's clock tree
+   * - static IR drop
+     - 0.53% on VDD_AON (6.4 mV), 0.37% on VDD_LANE, 0.32% on VSS (limit 1.0%)
+   * - cells
+     - 11,800 logic cells of the top's own, 18,574 placed, 70,360 over both levels
+   * - utilization, wire
+     - 60.6%, 1,594,498 um of signal wire
+   * - router and DRC violations
+     - 0 and 0, LVS clean
+   * - coverage, mutants
+     - 99.48% lines, 98.04% branches, 93.3% of mutants killed (85% of control mutants)
+
+Antennas across the partition edges
+-----------------------------------
+
+Sign-off's antenna check reads the lanes' abstracts, which carry no antenna values, so the top's GDS was also run through a stricter copy of the kit's antenna deck (``antenna.drc`` with diodes not counted as protection, made at run time outside the repository, 23 minutes). It marks three gates, each over the ratio of 200 on the cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. The three stand as found, since sign-off does not judge them and a further repair would need another detailed route; the kit's own deck, which counts a diode, was not run.

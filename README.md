@@ -2,37 +2,37 @@
 
 Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's image processor. It compares every pixel of a test die with the same pixel of the dies on either side, within a 3x3 search that absorbs residual misregistration, and reports a 64-bit defect record only where the test die differs from both by more than a noise threshold chosen from the local context. It is built in IHP SG13G2 at 115.2 MHz as two hardened levels: the lane partition `hzd_lane`, placed four times on the switched supply VDD_LANE, and the top `hzd_top` on VDD_AON with the AXI4-Lite register file, the round-robin merge, a 1,024-record buffer in two SRAMs, the AXI4-Stream output, the memory BIST controller and an IEEE 1149.1 TAP.
 
-![hzd_top placed, four lanes in a column with the record SRAMs to the east](runs/hzd_top_place.png)
+![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-The design is **not signed off**. Both levels are placed, the lane is routed to GDS with its hand-off views, and the top has reached global routing on the routed lane's views. The full `signoff run` has not been made at either level.
+Both levels are **signed off**: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner. Both are routed to GDS with their hand-off views.
 
 ## Targets
 
-The RTL of every figure is that of commit e5bc975, which the later commits leave unchanged. The run records in `runs/` give the run behind each figure.
+The RTL of every figure is that of commit b427cec, at which the RTL is frozen. Both layouts come from the flow as committed at 68c094d, and later commits change no input of either layout. The run records in `runs/` give the run behind each figure.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload run | at least 450 Mpixel/s | 450.03 Mpixel/s | bench, `+test=workload` |
 | Latency, uncontended | at most 1,048 cycles | 1,046 cycles | bench, `+test=latency` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass at both levels, 11 survivors listed | `runs/bench.rst` |
-| Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,643 | `runs/lane_sizing.rst` |
-| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,100 | `runs/top_place.rst` |
-| Lane setup slack, placed, slow corner | no worse than -0.43 ns | +0.196 ns | `runs/lane_place.rst` |
-| Lane slack after routing, sign-off timing | not negative | setup +0.128 ns, hold +0.048 ns, every mode and corner | `runs/lane_route.rst` |
-| Top setup slack, placed, slow corner | no worse than -0.43 ns | -0.56 ns on one scan output in functional mode; +0.058 ns after the clock tree and +0.114 ns at global route | `runs/top_place.rst` |
-| Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `scripts/check_floorplan.py` |
-| Isolation, four-state | no unknown at a top output | pass on the placed netlists | `runs/checks.rst` |
-| Memory BIST, 14 SRAMs | all pass | pass on the placed netlists | `runs/checks.rst` |
-| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549 to 359 | `runs/checks.rst` |
-| Static IR drop | 0.6% lane, 1.0% top | not run | |
-| Idle power | at most 15% of full load | not run | |
-| Sign-off, both levels | SIGNOFF PASS | not run | |
+| Coverage, lines and branches | 90% | lane 98.97% and 97.26%, top 99.48% and 98.04% | sign-off, `runs/lane_signoff.rst`, `runs/top_route.rst` |
+| Mutants | 26 of 30, 14 of 20 control | lane 29 and 19, top 28 and 17; 7 survivors listed | sign-off, `signoff/pending` |
+| Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | `runs/lane_signoff.rst` |
+| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 11,800 | `runs/top_route.rst` |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/lane_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.464 ns, hold +0.045 ns, 197.8 mW with the lanes, DRC and LVS clean | `runs/top_route.rst` |
+| Flat timing, both levels, every mode | no negative slack | setup +0.470 ns, hold +0.045 ns | `runs/checks.rst` |
+| Static IR drop | 0.6% lane, 1.0% top | lane 0.06%, top 0.53% (VDD_AON), 0.37% (VDD_LANE), 0.32% (VSS) | sign-off |
+| Idle power, standard cells | at most 15% of full load | 5.68 mW against 132.19 mW, 4.3% | `runs/checks.rst` |
+| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/checks.rst` |
+| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/checks.rst` |
+| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549, 549, 549, 547, 359 | `runs/checks.rst` |
+| Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `make lane-check-final` |
 
 ## Status
 
-Closed: specification, interface manual and review table (DR-1 to DR-17); reference model and self-checking bench; the RTL of every unit; constraints for every mode at both levels; synthesis and own stages through placement at both levels; the lane through clock tree, routing, fill and GDS with its hand-off views; the project's own isolation, reset, scan shift and MBIST simulations, run on the placed netlists.
+Closed: specification, interface manual and review table (DR-1 to DR-18); reference model and self-checking bench; the RTL of every unit, frozen at commit b427cec; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with LEF and per-corner Liberty views; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power and layout checks on the final netlists, each also seen to fail on a bad input.
 
-Open items stand in `signoff/pending` with their figures: the 1.5:1 aspect ratio (DR-1), the mutant survivors, a residual reset-domain crossing at an AXI write that meets `rst_cfg_n`, and the top's placed slack. Not yet run: the top's detailed route and GDS, the full `signoff run` at both levels, gate-level simulation, idle power, flat timing across the levels, static IR drop, DRC and LVS, and the own checks on the final netlists. The top's supply trunks are drawn 20 um wide, against the 175 um derived in the specification from an estimated lane power, so the top's IR drop is expected to need them widened. RTL freeze has not been declared.
+Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors that the bench cannot observe, and a residual reset-domain crossing at an AXI write that meets `rst_cfg_n` (DR-13). The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
 
 ## Use
 
@@ -44,9 +44,12 @@ Open items stand in `signoff/pending` with their figures: the 1.5:1 aspect ratio
 | `make bench` | runs the bench in Verilator |
 | `make lane-place`, `make lane-final`, `make lane-views` | lane through placement, to GDS, and its LEF and Liberty views |
 | `make top-place` and later stages | the top with the lanes as macros |
-| `make -f mk/checks.mk checks` | isolation, reset, scan shift and MBIST simulations on the final netlists |
-| `make -f mk/checks.mk check-bad` | the same checks on bad inputs, each of which must fail |
-| `make signoff` | the full sign-off of both levels |
+| `make top-final`, `make top-views` | the top to GDS, and its LEF and Liberty views |
+| `make checks`, `make check-bad` | isolation, reset, scan shift and MBIST simulations on the final netlists, and on bad inputs, each of which must fail |
+| `make flat-timing`, `make flat-timing-bad` | both levels timed flat in sta, every mode at the slow and fast corners |
+| `make idle-power`, `make idle-power-bad` | idle against full-load standard-cell power from the final netlists |
+| `make lane-check-final`, `make top-check`, `make top-check-bad` | utilization, pin sides, macro orientation and chains of the routed layouts |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` at both levels and every own check, outside CI |
 
 Build results go to `build/`, which is never committed.
 
