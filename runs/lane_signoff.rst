@@ -27,6 +27,8 @@ Lane sign-off
    * - coverage, mutants
      - 98.97% lines, 97.26% branches, 96.7% of mutants killed (95% of control mutants)
 
+After the BIST handshake change of DR-18 (commit b427cec), which touches only the top's units and the bench, the same run was made again on the unchanged lane layout. It gave SIGNOFF PASS with the same figures, and this is the run that the top's sign-off reads.
+
 The measured workload power is 44.5 mW, against the 80 mW that the specification assumed when it sized the top's trunks, so the trunks drawn at the specified widths carry about 55% of the current they were sized for.
 
 The flow's own slack figures after the clock tree, global route and post-route repair stages equal those in the earlier record of this lane (``lane_route``), and sign-off's slack equals the earlier run's, so the flow repeats at six threads.
