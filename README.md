@@ -45,6 +45,7 @@ Open items stand in `signoff/pending` with their figures: the 1.5:1 partition as
 | `make lane-place`, `make lane-final`, `make lane-views` | lane through placement, to GDS, and its LEF and Liberty views |
 | `make top-place` and later stages | the top with the lanes as macros |
 | `make top-final`, `make top-views` | the top to GDS, and its LEF and Liberty views |
+| `make views` | every hand-off view of both levels from their final builds into `build/views/`, with a listing in each folder |
 | `make checks`, `make check-bad` | isolation, reset, scan shift and MBIST simulations on the final netlists, and on bad inputs, each of which must fail |
 | `make flat-timing`, `make flat-timing-bad` | both levels timed flat in sta, every mode at the slow and fast corners |
 | `make idle-power`, `make idle-power-bad` | idle against full-load standard-cell power from the final netlists |
