@@ -12,6 +12,8 @@ include mk/checks.mk
 include mk/flat.mk
 include mk/power.mk
 include mk/signoff.mk
+include mk/views.mk
+include mk/crossing.mk
 
 clean:
 	rm -rf build/*

@@ -75,8 +75,8 @@ Each row is a fault shown by working a concrete case through the design, with it
    * - DR-13
      - ``rst_cfg_n`` asserted near the end of a copy could leave a lane with a mixed table, and registers that it clears asynchronously could go metastable in the clk_pix logic that reads them.
      - serious
-     - The master table and its state are not reset by ``rst_cfg_n``, no register that it clears is read on clk_pix, and a stopped copy restarts from entry 0. A write handshake that meets the assertion in the same clk_cfg cycle can still leave ``LANE_CTRL`` or one table entry partly written, and stays open.
-     - cfg_reset
+     - The master table and its state are not reset by ``rst_cfg_n``, no register that it clears is read on clk_pix, and a stopped copy restarts from entry 0. After the RTL freeze a write handshake that met the assertion in the same clk_cfg cycle could still leave ``LANE_CTRL`` or one table entry partly written, because the handshake registers that ``rst_cfg_n`` cleared asynchronously fed them. The handshake is now cleared asynchronously by ``rst_pix_n`` only and sees ``rst_cfg_n`` through a two-flop clk_cfg synchroniser, so a write is done whole or not at all, and the port's outputs are gated low with the reset. A structural check of the top's synthesized netlist finds no path from a register that ``rst_cfg_n`` clears to one that it does not clear, and fails on the netlist of the frozen RTL.
+     - cfg_reset, ``make reset-crossing``
    * - DR-14
      - A lane reset during an uncommitted table edit would load the half-edited master table into that lane.
      - serious

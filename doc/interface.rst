@@ -377,7 +377,7 @@ Resets
 
 ``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control and the master table with its state (``TABLE_DIRTY`` to 1), the record buffer and the BIST controller. Records in the buffer are lost. The AXI4-Lite port also accepts nothing while ``rst_pix_n`` is asserted and for its synchroniser delay after, because the registers behind it are in reset, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``RECORD_COUNT`` are cleared with it.
 
-``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It does not change ``LANE_CTRL``, the master table or its state, so the lanes keep running and their records continue. A table copy in progress stops within two clk_pix cycles of the assertion, the lanes it was writing keep ``TABLE_OK`` at 0, and the copy starts again from entry 0 when the reset ends. An AXI4-Lite transfer presented in the first clk_cfg cycle after the synchroniser releases the port is accepted.
+``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It does not change ``LANE_CTRL``, the master table or its state, so the lanes keep running and their records continue. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall at once with the assertion. A write to ``LANE_CTRL`` or a table entry that is taken at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` is done whole, with no response, and a later one is not done. No write is ever done in part. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back. A table copy in progress stops within two clk_pix cycles of the assertion, the lanes it was writing keep ``TABLE_OK`` at 0, and the copy starts again from entry 0 when the reset ends. The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is accepted.
 
 ``trst_n`` resets the TAP directly, with no synchroniser, so the TAP acts on ``tms`` at the first rising edge of ``tck`` after the release. It resets the TAP's instruction to ``IDCODE`` and nothing else.
 

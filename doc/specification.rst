@@ -255,7 +255,7 @@ Each clock domain has its own reset: ``rst_pix_n`` for clk_pix, ``rst_cfg_n`` fo
 
 ``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control, the master table with its state and the counters. It leaves ``TABLE_DIRTY`` at 1, so the lanes stay silent until software commits a table. Records in the buffer are lost. ``rec_tvalid`` is 0 while the reset is asserted and for the synchroniser delay after. The AXI4-Lite port accepts nothing for the same time, because the registers behind it are in reset. The master table, ``LANE_CTRL`` and the table state are written from clk_cfg but are reset by ``rst_pix_n``, because the lanes and the copy engine that read them are on clk_pix.
 
-``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves ``LANE_CTRL``, the master table and its state as they are, so the lanes keep running and their records continue. No register cleared by ``rst_cfg_n`` is read by clk_pix logic, because its asynchronous clear can fall anywhere in a clk_pix cycle (DR-13). The assertion of ``rst_cfg_n`` reaches clk_pix through a two-flop synchroniser and stops a table copy in progress within two clk_pix cycles. The lanes that the copy was writing keep ``TABLE_OK`` at 0 and discard their flagged results. When the reset ends, the copy starts again from entry 0 with the unchanged master table, so no lane runs with part of one table and part of another (DR-8). An AXI4-Lite transfer presented in the first clk_cfg cycle after the synchroniser releases the port is accepted.
+``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves ``LANE_CTRL``, the master table and its state as they are, so the lanes keep running and their records continue. The port's ready and valid outputs fall with the assertion at once, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and the read and response registers are cleared asynchronously. The write handshake behind the port, which sets ``LANE_CTRL`` and the master table, is not cleared asynchronously. It sees the reset through a two-flop clk_cfg synchroniser, so that a write is done whole or not at all. A write that is taken at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` updates its register whole at the next edge, and its response is dropped. A write not taken by then is not done. Software that wrote ``LANE_CTRL`` or the table around a configuration reset therefore reads it back after the reset. No register cleared by ``rst_cfg_n`` reaches a register that it does not clear (DR-13). The assertion of ``rst_cfg_n`` reaches clk_pix through a two-flop synchroniser and stops a table copy in progress within two clk_pix cycles. The lanes that the copy was writing keep ``TABLE_OK`` at 0 and discard their flagged results. When the reset ends, the copy starts again from entry 0 with the unchanged master table, so no lane runs with part of one table and part of another (DR-8). The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is accepted.
 
 ``trst_n`` resets the TAP directly, with no synchroniser, and is timed against tck like the other JTAG inputs. The TAP therefore acts on ``tms`` at the first rising edge of tck after the release, as IEEE 1149.1 requires. It resets the instruction to ``IDCODE`` and nothing else, so a BIST run in progress continues.
 

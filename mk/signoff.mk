@@ -1,7 +1,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: lock function-lane function-top flow-gate early-lane early-top test signoff signoff-lane signoff-top
+.PHONY: lock function-lane function-top flow-gate early-lane early-top test signoff signoff-lane signoff-top release-lane release-top
 
 lock:
 	$(SIGNOFF) lock
@@ -24,6 +24,7 @@ early-lane: lane-place
 # CI does not route the lane, so the top is synthesized on views of the placed lane
 early-top: lane-place
 	$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=build/hzd_top/lane_views
+	$(MAKE) --no-print-directory reset-crossing reset-crossing-bad TOP_LANE_VIEWS=build/hzd_top/lane_views
 	$(SIGNOFF) run signoff/hzd_top.toml --early build/hzd_top/1_synth.v --out build/signoff/early_top
 
 test: function-lane function-top flow-gate early-lane early-top
@@ -31,19 +32,18 @@ test: function-lane function-top flow-gate early-lane early-top
 
 # the top's run reads the lane's, so the lane goes first
 signoff-lane:
-	$(SIGNOFF) run signoff/hzd_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/hzd_lane
+	$(SIGNOFF) run signoff/hzd_lane.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/hzd_lane
 
 signoff-top:
-	$(SIGNOFF) run signoff/hzd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hzd_top
+	$(SIGNOFF) run signoff/hzd_top.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/hzd_top
 
-# every level to GDS and its views, then sign-off and the own scripts, outside CI
-# each step runs whatever failed before it, and the verdict lists the failures
-SIGNOFF_STEPS := lane-final lane-views top-final top-views signoff-lane signoff-top \
-  lane-check-final top-check top-check-bad checks check-bad flat-timing flat-timing-bad idle-power idle-power-bad
+release-lane:
+	$(SIGNOFF) run signoff/hzd_lane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_lane
 
+release-top:
+	$(SIGNOFF) run signoff/hzd_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_top
+
+# every level to GDS and its views, then sign-off, the release bars and the own scripts, outside CI
+# the top is laid out at eight threads and the lane at its own six, so that runs repeat
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -z "$$failed" ]; then echo "make signoff: every step passed"; else echo "make signoff: failed:$$failed"; exit 1; fi
+	SIGNOFF_TOP_THREADS=8 scripts/make_signoff.sh

@@ -19,6 +19,7 @@ module hzd_clock_reset (
   output logic       clk_cfg_gated,
   output logic       rst_pix_sync_n,
   output logic       rst_axi_n,
+  output logic       axi_live,
   output logic       cfg_alive,
   output logic       bist_request_pix
 );
@@ -45,6 +46,16 @@ module hzd_clock_reset (
     .rst_n(axi_reset_in_n),
     .d(1'b1),
     .q(axi_release)
+  );
+
+  // rst_cfg_n is also sampled as data on clk_cfg, by flops that it does not
+  // clear, so that the write handshake that sets LANE_CTRL and the master
+  // table stops at a clock edge and a write is done whole or not at all (DR-13)
+  hzd_sync u_axi_live (
+    .clk(clk_cfg),
+    .rst_n(rst_pix_n),
+    .d(rst_cfg_n),
+    .q(axi_live)
   );
 
   // rst_cfg_n is sampled as data, so that no flop it clears feeds clk_pix logic

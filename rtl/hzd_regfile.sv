@@ -3,6 +3,7 @@ module hzd_regfile (
   input  logic             clk_cfg_free,
   input  logic             clk_pix,
   input  logic             rst_axi_n,
+  input  logic             axi_live,
   input  logic             rst_pix_n,
 
   input  logic             cfg_awvalid,
@@ -83,20 +84,31 @@ module hzd_regfile (
   logic [3:0]  drop_clear_request;
 
   // ready rises only in the cycle after a request is seen, so the root gate
-  // has opened by the handshake edge, and a read presented with a write wins
-  assign raise_read = cfg_arvalid && !ar_ready && !r_valid;
-  assign raise_write = cfg_awvalid && cfg_wvalid && !aw_ready && !b_valid && !raise_read;
+  // has opened by the handshake edge, and a read presented with a write wins;
+  // no request is taken once the synchronised rst_cfg_n has reached clk_cfg
+  assign raise_read = axi_live && cfg_arvalid && !ar_ready && !r_valid;
+  assign raise_write = axi_live && cfg_awvalid && cfg_wvalid && !aw_ready && !b_valid && !raise_read;
 
-  assign cfg_arready = ar_ready;
-  assign cfg_rvalid = r_valid;
-  assign cfg_awready = aw_ready;
-  assign cfg_wready = aw_ready;
-  assign cfg_bvalid = b_valid;
+  // the port's handshake outputs fall at once with rst_cfg_n, as AXI4-Lite
+  // asks of a port in reset, while the state behind them runs to a clock edge
+  assign cfg_arready = ar_ready && rst_axi_n;
+  assign cfg_rvalid = r_valid && rst_axi_n;
+  assign cfg_awready = aw_ready && rst_axi_n;
+  assign cfg_wready = aw_ready && rst_axi_n;
+  assign cfg_bvalid = b_valid && rst_axi_n;
 
   assign cfg_wake = (cfg_awvalid && cfg_wvalid) || cfg_arvalid || ar_ready || r_valid || aw_ready || b_valid || write_busy || drop_clear_request != '0;
 
-  always_ff @(posedge clk_cfg or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  // the handshake state feeds LANE_CTRL and the master table, so rst_cfg_n
+  // clears it only through its clk_cfg synchroniser, never asynchronously:
+  // a write accepted before axi_live falls completes at the next edge
+  always_ff @(posedge clk_cfg or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      ar_ready <= 1'b0;
+      aw_ready <= 1'b0;
+      r_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else if (!axi_live) begin
       ar_ready <= 1'b0;
       aw_ready <= 1'b0;
       r_valid <= 1'b0;

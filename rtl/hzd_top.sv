@@ -74,6 +74,7 @@ module hzd_top (
   logic clk_cfg_gated;
   logic rst_pix_sync_n;
   logic rst_axi_n;
+  logic axi_live;
   logic cfg_alive;
 
   // pixel ports by lane
@@ -193,6 +194,7 @@ module hzd_top (
     .clk_cfg_gated(clk_cfg_gated),
     .rst_pix_sync_n(rst_pix_sync_n),
     .rst_axi_n(rst_axi_n),
+    .axi_live(axi_live),
     .cfg_alive(cfg_alive),
     .bist_request_pix(bist_request_pix)
   );
@@ -202,6 +204,7 @@ module hzd_top (
     .clk_cfg_free(clk_cfg),
     .clk_pix(clk_pix_gated),
     .rst_axi_n(rst_axi_n),
+    .axi_live(axi_live),
     .rst_pix_n(rst_pix_sync_n),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
