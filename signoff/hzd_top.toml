@@ -67,14 +67,16 @@ reason = "every record is a packet of its own, so rec_tlast is 1 on every transf
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n"]
-to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_axi_live.meta", "u_clock_reset.u_axi_live.q"]
+to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q"]
 reason = "rst_pix_n is asserted asynchronously and released through two-stage reset synchronisers in clk_pix"
 
+# u_axi_live samples rst_cfg_n on clk_cfg as data, which the constraints time with the reset
+# inputs' 8.68 ns bound, so sign-off counts it as no crossing
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta", "u_clock_reset.u_axi_live.meta"]
-reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix and the clk_cfg write handshake through two-stage synchronisers"
+to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta"]
+reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix through a two-stage synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
