@@ -16,7 +16,7 @@ VERIF_MODELS := \
 VERIF_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERIF_BENCH := tb/hzd_tb.sv $(wildcard tb/*.svh)
 
-.PHONY: cases bench
+.PHONY: cases bench probe
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -36,6 +36,29 @@ bench: $(VERIF_BUILD)/obj/hzd_tb
 	  $< +test=$$run +period_ns=$(VERIF_PERIOD_NS) > $(VERIF_BUILD)/$$run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(VERIF_BUILD)/$$run.log | tail -1); \
 	  printf '%-14s %s %s\n' $$run "$$last" "$$(grep -h '^FIGURE' $(VERIF_BUILD)/$$run.log | tr '\n' ' ')"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# extra bench for the mutants: probes bound to the kit's cells and macros
+VERIF_PROBE_RUNS ?= sram_fault:sram=2:stuck=0 sram_fault:sram=2:stuck=1 sram_fault:sram=7:stuck=0 \
+  sram_fault:sram=12:stuck=0 sram_fault:sram=12:stuck=1 gate_drain tck_stopped
+
+$(VERIF_BUILD)/probe/hzd_probe_tb: $(VERIF_RTL) tb/hzd_probe_tb.sv $(wildcard tb/*.svh) design.json
+	mkdir -p $(VERIF_BUILD)/probe
+	verilator --binary --timing -j $(VERIF_THREADS) --output-split-cfuncs 1000 --output-groups $(VERIF_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  -Itb --top-module hzd_probe_tb --Mdir $(VERIF_BUILD)/probe/obj -o ../hzd_probe_tb \
+	  $(VERIF_MODELS) $(VERIF_RTL) tb/hzd_probe_tb.sv > $(VERIF_BUILD)/probe/build.log 2>&1 || (tail -20 $(VERIF_BUILD)/probe/build.log; false)
+
+probe: $(VERIF_BUILD)/probe/hzd_probe_tb
+	@failed=0; \
+	for run in $(VERIF_PROBE_RUNS); do \
+	  log=$(VERIF_BUILD)/probe/$$(echo $$run | tr ':=' '__').log; \
+	  $< $$(echo +test=$$run | sed 's/:/ +/g') +period_ns=$(VERIF_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  printf '%-32s %s\n' $$run "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

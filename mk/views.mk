@@ -98,3 +98,9 @@ $(VIEWS_TOP_DIR)/hzd_top_%.sdc: constraints/hzd_top/%.sdc
 
 $(VIEWS_TOP_DIR)/views.txt: $(VIEWS_TOP_FILES) mk/views.mk
 	$(call view_listing,hzd_top,$(VIEWS_TOP_BUILD),$(VIEWS_TOP_FILES))
+
+# clock insertion and skew of both levels at the slow and fast corners, for the integration notes
+.PHONY: clock-insertion
+
+clock-insertion:
+	scripts/clock_insertion.sh --lane-build $(VIEWS_LANE_BUILD) --top-build $(VIEWS_TOP_BUILD) --out build/integration

@@ -25,6 +25,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# bound probes plant SRAM read faults in lane 0 and watch the root clock gates, so this bench reaches inside the design
+[[extra_bench]]
+top = "hzd_probe_tb"
+files = ["rtl/hzd_sram_1p512x64.sv", "rtl/hzd_merge.sv", "rtl/hzd_record_buffer.sv", "rtl/hzd_stream_out.sv", "rtl/hzd_clamp.sv", "rtl/hzd_regfile.sv", "rtl/hzd_table_copy.sv", "rtl/hzd_power_ctrl.sv", "rtl/hzd_clock_reset.sv", "rtl/hzd_mbist.sv", "rtl/hzd_tap.sv", "rtl/hzd_top.sv", "tb/hzd_probe_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_fault +sram=2 +stuck=0", "+test=sram_fault +sram=2 +stuck=1", "+test=gate_drain", "+test=tck_stopped"]
+
 # chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

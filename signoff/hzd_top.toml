@@ -41,6 +41,14 @@ lef = "build/hzd_lane/views/hzd_lane.lef"
 gds = "build/hzd_lane/6_final.gds"
 lib = { slow = "build/hzd_lane/views/hzd_lane_slow.lib", typical = "build/hzd_lane/views/hzd_lane_typ.lib", fast = "build/hzd_lane/views/hzd_lane_fast.lib" }
 
+# bound probes plant SRAM read faults and watch the root clock gates, so this bench reaches inside the design
+[[extra_bench]]
+top = "hzd_probe_tb"
+files = ["tb/hzd_probe_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_fault +sram=2 +stuck=0", "+test=sram_fault +sram=2 +stuck=1", "+test=sram_fault +sram=7 +stuck=0", "+test=sram_fault +sram=12 +stuck=0", "+test=sram_fault +sram=12 +stuck=1", "+test=gate_drain", "+test=tck_stopped"]
+
 # structure
 [[allow]]
 what = "unread_input"
