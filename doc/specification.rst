@@ -244,7 +244,7 @@ With the lanes powered and no valid pixels, as during stage turnaround between s
 
 Each partition holds the root gate of its clk_pix tree next to its clock pin. Its enable is 1 while a valid pixel has been taken within the last 14 cycles (the pipeline depth plus two), during the end-of-line step, while ``tbl_wr`` is 1, and while ``mbist_en`` or ``mbist_clear`` is 1. The input register and the enable logic run on the ungated clock. Every valid bit of the pipeline runs on the root-gated clock, so that it clears in the cycle after its data. Smaller gates, enabled by the valid bit of their stage, clock only data registers. A stage gate that also held a valid bit would keep ``res_valid`` at 1 after a single flagged pixel and repeat its record (DR-5).
 
-The top's clk_pix gate is open while a lane result, a record, a table copy, a BIST run or a register access from clk_cfg is in progress, and for two cycles after. The swath-start detector that times table commits and the gate's own enable logic run on the ungated clock. The clk_cfg gate is open while an AXI4-Lite transfer is in progress or an interrupt event is waiting to be taken.
+The top's clk_pix gate is open for 31 cycles after any valid pixel at a lane input, which covers the 13 cycles by which a lane result follows its pixel with margin, so it gives its last edge 32 cycles after the last valid pixel when nothing else holds it. It is also open while a record, a table copy, a BIST run or a register access from clk_cfg is in progress, and for two cycles after. The swath-start detector that times table commits and the gate's own enable logic run on the ungated clock. The clk_cfg gate is open while an AXI4-Lite transfer is in progress or an interrupt event is waiting to be taken.
 
 Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper ``hzd_clock_gate``, with its test enable on ``scan_en``, so scan shift never depends on a functional enable. In idle the clk_pix spine from the south edge to the four partition clock pins keeps toggling and is the main idle load. It is built with few buffers and feeds only the root gates and the ungated registers.
 

@@ -35,7 +35,7 @@ wait
 # top sign-off beside the own scripts
 run_steps signoff-top &
 run_steps release-top &
-run_steps top-check top-check-bad reset-crossing reset-crossing-bad checks check-bad \
+run_steps top-check top-check-bad reset-crossing reset-crossing-bad checks check-bad clock-insertion \
   flat-timing flat-timing-bad idle-power idle-power-bad views &
 wait
 
