@@ -348,7 +348,7 @@ partition    west   27    ``pix_*``
 partition    east   102   results, table load, BIST, clock, reset and test
 top          west   108   ``pixN_*`` of four lanes, each group level with its partition
 top          east   67    ``rec_*``
-top          south  151   ``cfg_*``, JTAG, clocks, resets and test
+top          south  153   ``cfg_*``, JTAG, clocks, resets and test
 ============ ====== ===== ============================================================
 
 clk_pix enters on the south edge and runs north in a spine along the east side of the column, next to the partitions' clock pins. It feeds the four partition clock pins, the top's root gate and the top's few ungated registers. The top's clock tree balances the partition clock pins against its own sinks using the insertion delay of the partition's timing model. Inside a partition the root gate sits at the clock pin on the east edge, and a separate ungated branch crosses the partition to the input register at the west edge. clk_cfg and tck stay near the south edge, where the register file and the TAP sit.
@@ -364,7 +364,7 @@ TopMetal2 runs east to west and TopMetal1 north to south. Each rail enters at si
 - TopMetal2 edge straps that join each trunk to its rail's taps, which sit over that rail's trunks,
 - Metal1 rails, Metal5 straps and TopMetal1 over the top's logic and the record SRAMs, joined to TopMetal2 straps of VDD_AON and VSS.
 
-For VDD_LANE and VSS the north edge has two taps over the west trunk and one over the east trunk, and the south edge the reverse, so each trunk is fed by three taps. VDD_AON has its three taps on each edge over its trunk. The taps are given to sign-off as the supply sources. The trunks are reserved before signal routing, because the top's signals also use TopMetal1 in the east strip.
+For VDD_LANE the north edge has two taps over the west trunk and one over the east trunk, and the south edge the reverse, so each trunk is fed by three taps. VSS, drawn as three trunks, has one tap on each edge over each of them. VDD_AON has its three taps on each edge over its trunk. The taps are given to sign-off as the supply sources. The trunks are reserved before signal routing, because the top's signals also use TopMetal1 in the east strip.
 
 IR drop budget
 ~~~~~~~~~~~~~~
