@@ -33,8 +33,8 @@ run_steps signoff-lane release-lane lane-check-final &
 wait
 
 # top sign-off beside the own scripts
-run_steps signoff-top &
-run_steps release-top &
+# a release run holds the figures to runs/signoff.csv, so it follows the run that records them
+run_steps signoff-top release-top &
 run_steps top-check top-check-bad reset-crossing reset-crossing-bad checks check-bad clock-insertion \
   flat-timing flat-timing-bad idle-power idle-power-bad views &
 wait
