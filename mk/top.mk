@@ -20,7 +20,7 @@ TOP_SDC := $(wildcard constraints/hzd_top/*.sdc)
 TOP_LANE_LIBS := $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/hzd_lane_$(corner).lib)
 TOP_OPENROAD := LANE_VIEWS=$(TOP_LANE_VIEWS) $(OPENROAD)
 
-.PHONY: top-lane-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final
+.PHONY: top-lane-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-taps
 
 top-lane-views: $(TOP_LANE_VIEWS)/hzd_lane.lef $(TOP_LANE_LIBS)
 
@@ -137,6 +137,14 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/6_final.odb flow/scripts/top_image.tcl
 
 # floorplan and scan targets of the routed top
 TOP_CHECK_ODB ?= $(TOP_BUILD)/6_final.odb
+
+# the grid stage draws the taps where the trunks fall, which moves with the east region's width,
+# so this renews the [power] section, the last of the sign-off configuration, from its record
+top-taps: $(TOP_BUILD)/2_pdn.odb
+	sed -n '/^\[power\]/q;p' signoff/hzd_top.toml > $(TOP_BUILD)/hzd_top.toml.new
+	cat $(TOP_BUILD)/supply_taps.toml >> $(TOP_BUILD)/hzd_top.toml.new
+	grep -q '^sources.VDD_AON' $(TOP_BUILD)/hzd_top.toml.new
+	mv $(TOP_BUILD)/hzd_top.toml.new signoff/hzd_top.toml
 
 # the supply sources that sign-off reads must be the taps that the grid stage drew
 top-check:

@@ -28,7 +28,7 @@ top_steps() {
 run_steps lane-final lane-views
 
 # top layout beside the partition's sign-off
-top_steps top-final top-views &
+top_steps top-final top-views top-taps &
 run_steps signoff-lane release-lane lane-check-final &
 wait
 
