@@ -75,16 +75,14 @@ reason = "every record is a packet of its own, so rec_tlast is 1 on every transf
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n"]
-to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q"]
+to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_axi_live.meta", "u_clock_reset.u_axi_live.q"]
 reason = "rst_pix_n is asserted asynchronously and released through two-stage reset synchronisers in clk_pix"
 
-# u_axi_live samples rst_cfg_n on clk_cfg as data, which the constraints time with the reset
-# inputs' 8.68 ns bound, so sign-off counts it as no crossing
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta"]
-reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix through a two-stage synchroniser"
+to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta", "u_clock_reset.u_axi_live.meta"]
+reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix and the AXI write handshake through two-stage synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -179,6 +177,6 @@ load_ff = 20
 # three taps of each rail on each TopMetal2 edge strap, as the grid stage places them
 # (build/hzd_top/supply_taps.toml, written by flow/scripts/top_pdn.tcl)
 [power]
-sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3157.47, 21.34], ["TopMetal2", 3259.97, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3208.72, 2712.94]]
-sources.VDD_AON = [["TopMetal2", 3547.89, 71.34], ["TopMetal2", 3591.22, 71.34], ["TopMetal2", 3634.55, 71.34], ["TopMetal2", 3547.89, 2662.94], ["TopMetal2", 3591.22, 2662.94], ["TopMetal2", 3634.55, 2662.94]]
-sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3418.72, 46.34], ["TopMetal2", 3726.22, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3418.72, 2687.94], ["TopMetal2", 3726.22, 2687.94]]
+sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3158.91, 21.34], ["TopMetal2", 3261.41, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3210.16, 2712.94]]
+sources.VDD_AON = [["TopMetal2", 3549.33, 71.34], ["TopMetal2", 3592.66, 71.34], ["TopMetal2", 3635.99, 71.34], ["TopMetal2", 3549.33, 2662.94], ["TopMetal2", 3592.66, 2662.94], ["TopMetal2", 3635.99, 2662.94]]
+sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3420.16, 46.34], ["TopMetal2", 3727.66, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3420.16, 2687.94], ["TopMetal2", 3727.66, 2687.94]]
