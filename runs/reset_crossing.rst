@@ -40,4 +40,4 @@ The paths of the frozen RTL ended at ``master_table`` (264), ``write_data`` (48)
 Sign-off on the fix
 -------------------
 
-On the fixed top's synthesized netlist, ``signoff run --only structure,crossings`` passed (7 of 7 and 10 of 10), and ``signoff run --early`` passed its constraint checks. ``u_axi_live`` is not a listed crossing, because the constraints time ``rst_cfg_n`` into it with the reset inputs' 8.68 ns bound, and sign-off rejected an entry that named it. The bench runs that assert ``rst_cfg_n`` in each cycle of a ``LANE_CTRL`` write and of a table-entry write are described in the bench record. The layout of the fixed top and its sign-off are in the release run.
+On the fixed top's synthesized netlist ``signoff run --early`` passed its constraint checks. A ``signoff run --only structure,crossings`` made at the same time rejected crossing entries that named ``u_axi_live``, and they were dropped. That run had read the routed database of the frozen RTL, which has no ``u_axi_live``, so its verdict said nothing about the fix. The release run's top sign-off then failed crossings on the routed fix, with ``rst_cfg_n`` reaching ``u_axi_live.meta`` and ``rst_pix_n`` reaching both of its flops unlisted. The entries are now back under both reset crossings, and crossings passed (10 of 10) on the release build before the top's sign-off and release runs were made again. The bench runs that assert ``rst_cfg_n`` in each cycle of a ``LANE_CTRL`` write and of a table-entry write are described in the bench record, and the layout and sign-off of the fixed top in the release record.
