@@ -6,7 +6,7 @@ Hazebrouck-D2D integration
 Outline and pins
 ----------------
 
-The block is 3,826.56 x 2,744.28 um with its origin at the lower left corner (top run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
+The block is 3,828.00 x 2,744.28 um with its origin at the lower left corner (release run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The block is 3,826.56 x 2,744.28 um with its origin at the lower left corner (to
      -
      -
 
-Each rail enters at six taps on TopMetal2, three on the south edge strap and three on the north edge strap, placed over that rail's TopMetal1 trunks. Each tap is a 5 x 5 um block pin centred on the point below. The points are those that sign-off takes as supply sources, rounded to 0.01 um, and the LEF holds the pin shapes on the 5 nm grid.
+Each rail enters at six taps on TopMetal2, three on the south edge strap and three on the north edge strap, placed over that rail's TopMetal1 trunks. Each tap is a 5 x 5 um block pin centred on the point below. The points are those that the grid stage records and that the top's release sign-off took as supply sources, rounded to 0.01 um, and the LEF holds the pin shapes on the 5 nm grid (release run).
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +43,16 @@ Each rail enters at six taps on TopMetal2, three on the south edge strap and thr
      - North taps (x, y) um
    * - VDD_LANE
      - TopMetal2
-     - (157.98, 21.34), (3,157.47, 21.34), (3,259.97, 21.34)
-     - (106.73, 2,712.94), (209.23, 2,712.94), (3,208.72, 2,712.94)
+     - (157.98, 21.34), (3,158.91, 21.34), (3,261.41, 21.34)
+     - (106.73, 2,712.94), (209.23, 2,712.94), (3,210.16, 2,712.94)
    * - VDD_AON
      - TopMetal2
-     - (3,547.89, 71.34), (3,591.22, 71.34), (3,634.55, 71.34)
-     - (3,547.89, 2,662.94), (3,591.22, 2,662.94), (3,634.55, 2,662.94)
+     - (3,549.33, 71.34), (3,592.66, 71.34), (3,635.99, 71.34)
+     - (3,549.33, 2,662.94), (3,592.66, 2,662.94), (3,635.99, 2,662.94)
    * - VSS
      - TopMetal2
-     - (367.98, 46.34), (3,418.72, 46.34), (3,726.22, 46.34)
-     - (367.98, 2,687.94), (3,418.72, 2,687.94), (3,726.22, 2,687.94)
+     - (367.98, 46.34), (3,420.16, 46.34), (3,727.66, 46.34)
+     - (367.98, 2,687.94), (3,420.16, 2,687.94), (3,727.66, 2,687.94)
 
 VDD_LANE has a trunk in the west strip and one in the east strip, each fed by three taps, two on one edge and one on the other. VSS has one trunk in the west strip and two in the east strip, each fed by one tap on each edge. VDD_AON has one trunk in the east strip with all six taps over it.
 
@@ -79,9 +79,9 @@ VDD_LANE feeds the four partitions and VDD_AON feeds the rest of the block. Both
      - off
      - 0 V
 
-At the workload of the top run, at the typical corner, the block takes 197.8 mW. The four partitions take 178.1 mW of it on VDD_LANE, at the 44.5 mW of the lane run each, and the remaining 19.7 mW is on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.37% on VDD_LANE, 0.53% on VDD_AON and 0.32% on VSS (top run), and inside each partition a further 0.06% (lane run).
+At the workload of the sign-off, at the typical corner, the block takes 198.1 mW. The four partitions take 178.1 mW of it on VDD_LANE, at the 44.5 mW of the partition's own sign-off each, and the remaining 20.0 mW is on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.37% on VDD_LANE, 0.73% on VDD_AON and 0.32% on VSS, and inside each partition a further 0.06% (release run).
 
-The power intent is in ``upf/hzd_top.upf`` and ``upf/hzd_lane.upf`` (UPF 2.1). The top's file creates the supply ports VDD_AON, VDD_LANE and VSS, the domain ``PD_AON`` for the block and ``PD_LANE`` for ``u_lane0`` to ``u_lane3``, the two power states above and one isolation strategy for each lane. The chip's UPF loads it with ``load_upf`` in the scope of the block's instance and connects the three supply ports to its own nets. The partition's file describes one ``hzd_lane`` alone, with its supply ports VDD and VSS and the states ``ON`` and ``OFF``, and is loaded in the scope of each ``u_laneN`` by a flow that descends into the partitions. No tool of the project's flow or sign-off reads the UPF. The isolation that it states is checked by the four-state isolation simulation on the final netlist (checks run).
+The power intent is in ``upf/hzd_top.upf`` and ``upf/hzd_lane.upf`` (UPF 2.1). The top's file creates the supply ports VDD_AON, VDD_LANE and VSS, the domain ``PD_AON`` for the block and ``PD_LANE`` for ``u_lane0`` to ``u_lane3``, the two power states above and one isolation strategy for each lane. The chip's UPF loads it with ``load_upf`` in the scope of the block's instance and connects the three supply ports to its own nets. The partition's file describes one ``hzd_lane`` alone, with its supply ports VDD and VSS and the states ``ON`` and ``OFF``, and is loaded in the scope of each ``u_laneN`` by a flow that descends into the partitions. No tool of the project's flow or sign-off reads the UPF. The isolation that it states is checked by the four-state isolation simulation on the final netlist (release run).
 
 Every partition output passes a clamp in VDD_AON before it reaches any top logic. The clamp is one ``sg13g2_and2_1`` for each of the 62 outputs of a lane, 248 in all, in the instances ``u_clamp0`` to ``u_clamp3``. Each lane's clamps are enabled by ``u_power_ctrl/clamp_enable[N]`` and give 0 while it is low, which is while the lane's ``ISO`` bit is 1 or the lane is in reset. The UPF names these cells with ``-instance``, so a chip flow that implements isolation from the UPF must insert no cells of its own.
 
@@ -156,7 +156,7 @@ Clocks
 
 The constraints define clk_pix and clk_cfg at their own ports with rising edges at time 0, so a rising edge of clk_cfg coincides with every second rising edge of clk_pix at the pins. They are timed as related clocks, with no clock group and no synchroniser between them, and the only allowance for a skew between the two pins is the clock uncertainty of 0.26 ns for setup and 0.05 ns for hold, which also covers jitter. The chip therefore keeps the skew of its divider between the two pins within that uncertainty, which is 0.05 ns for hold. The worst paths between the two clocks on the final layout keep the slack below, after that uncertainty. An edge of clk_cfg that leads clk_pix at the pins takes from the hold slack of the paths from clk_cfg to clk_pix, and one that trails takes from the hold slack of the paths from clk_pix to clk_cfg.
 
-.. list-table:: Worst slack between clk_pix and clk_cfg (clock measurement)
+.. list-table:: Worst slack between clk_pix and clk_cfg (release run)
    :header-rows: 1
 
    * - From
@@ -167,22 +167,24 @@ The constraints define clk_pix and clk_cfg at their own ports with rising edges 
      - Hold, fast
    * - clk_pix
      - clk_cfg
-     - 4.836 ns
-     - 1.298 ns
-     - 6.933 ns
-     - 0.514 ns
+     - 1.920 ns
+     - 0.283 ns
+     - 3.838 ns
+     - 0.002 ns
    * - clk_cfg
      - clk_pix
-     - 3.800 ns
-     - 0.437 ns
-     - 4.764 ns
-     - 0.093 ns
+     - 3.833 ns
+     - 0.523 ns
+     - 4.710 ns
+     - 0.128 ns
+
+The row from clk_cfg to clk_pix is the clock measurement's, and the row from clk_pix to clk_cfg is flat timing's, since for that direction the clock measurement gives the reset recovery and removal slack of the master table rather than the worst path. The hold slack of 0.002 ns from ``u_record_buffer.level[8]`` to ``u_regfile.cfg_rdata[24]`` at the fast corner, which sign-off also finds, leaves no room for a clk_cfg edge that trails clk_pix by more than the uncertainty.
 
 tck is asynchronous to both. The BIST start and the BIST status cross between tck and clk_pix through synchronisers, and each crossing is bounded to one clk_pix period.
 
 The clock insertion delay of each level is the latency from its clock port to the active edge at each of its own registers, taken midway between the early and the late arrival, with the SRAMs and the partitions left out. The mean is the arrival against which the port budgets are measured. The partition's figures run from its own ``clk_pix`` pin, which the top reaches first.
 
-.. list-table:: Clock insertion delay (clock measurement)
+.. list-table:: Clock insertion delay (release run)
    :header-rows: 1
 
    * - Level
@@ -197,66 +199,66 @@ The clock insertion delay of each level is the latency from its clock port to th
      - clk_pix
      - slow
      - 2,194
-     - 3.565 ns
-     - 4.036 ns
-     - 3.725 ns
-     - 0.470 ns
+     - 3.465 ns
+     - 4.031 ns
+     - 3.641 ns
+     - 0.566 ns
    * - ``hzd_top``
      - clk_pix
      - fast
      - 2,194
-     - 1.419 ns
-     - 1.741 ns
-     - 1.489 ns
-     - 0.322 ns
+     - 1.380 ns
+     - 1.739 ns
+     - 1.453 ns
+     - 0.359 ns
    * - ``hzd_top``
      - clk_cfg
      - slow
-     - 359
-     - 4.171 ns
-     - 4.261 ns
-     - 4.196 ns
-     - 0.091 ns
+     - 360
+     - 4.159 ns
+     - 4.219 ns
+     - 4.200 ns
+     - 0.061 ns
    * - ``hzd_top``
      - clk_cfg
      - fast
-     - 359
-     - 1.740 ns
-     - 1.813 ns
-     - 1.753 ns
-     - 0.073 ns
+     - 360
+     - 1.746 ns
+     - 1.773 ns
+     - 1.754 ns
+     - 0.027 ns
    * - ``hzd_top``
      - tck
      - slow
      - 66
-     - 0.746 ns
-     - 0.870 ns
-     - 0.832 ns
-     - 0.124 ns
+     - 0.747 ns
+     - 0.856 ns
+     - 0.825 ns
+     - 0.110 ns
    * - ``hzd_top``
      - tck
      - fast
      - 66
      - 0.312 ns
-     - 0.358 ns
-     - 0.344 ns
-     - 0.046 ns
+     - 0.354 ns
+     - 0.342 ns
+     - 0.043 ns
    * - ``hzd_top``, partition clock pins
      - clk_pix
      - slow
      - 4 pins
      - 1.112 ns
-     - 1.347 ns
-     - 1.221 ns
-     - 0.235 ns
+     - 1.297 ns
+     - 1.210 ns
+     - 0.185 ns
    * - ``hzd_top``, partition clock pins
      - clk_pix
      - fast
      - 4 pins
-     - 0.510 ns
-     - 0.554 ns
-     - 0.531 ns
-     - 0.044 ns
+     - 0.512 ns
+     - 0.539 ns
+     - 0.525 ns
+     - 0.026 ns
    * - ``hzd_lane``
      - clk_pix
      - slow
@@ -274,7 +276,7 @@ The clock insertion delay of each level is the latency from its clock port to th
      - 1.006 ns
      - 0.259 ns
 
-Each port budget is the time that the chip may use outside the block. It counts from the clock edge as it reaches the block's register nearest the mean arrival above, at every corner, and not from the edge at the clock port. At the slow corner an input of ``pixN_*`` may therefore arrive up to 3.9 ns after the edge reaches that register, about 7.6 ns after the edge at the ``clk_pix`` pin, and the chip's register that launches it is best clocked at about that mean. The Liberty views carry the block's side of each port path with the clock latency from the port, so the chip's timing on them checks the real boundary. The registers on port paths lie within 0.311 ns of the mean at the top and within 0.286 ns inside the partition (top run, lane run).
+Each port budget is the time that the chip may use outside the block. It counts from the clock edge as it reaches the block's register nearest the mean arrival above, at every corner, and not from the edge at the clock port. At the slow corner an input of ``pixN_*`` may therefore arrive up to 3.9 ns after the edge reaches that register, about 7.5 ns after the edge at the ``clk_pix`` pin, and the chip's register that launches it is best clocked at about that mean. The Liberty views carry the block's side of each port path with the clock latency from the port, so the chip's timing on them checks the real boundary. The registers on port paths lie within 0.314 ns of the mean at the top and within 0.286 ns inside the partition (release run).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -385,9 +387,9 @@ Each lane has four chains and the top five of its own, each within one power dom
    * - 20
      - top
      - clk_cfg
-     - 359
+     - 360
 
-The lengths are those of the final netlists, each measured by the scan shift simulation and equal to the flow's record (checks run). Chains shift one bit per clock at 25 MHz, with clk_pix and clk_cfg in phase, ``scan_en`` and ``test_mode`` held at 1 for the whole shift, and VDD_LANE on. With ``test_mode`` at 1 every clock gate is open while ``scan_en`` is 1, the reset synchronisers are bypassed, every lane's ``rst_n`` follows ``rst_pix_n`` and lane isolation is released, so the lane chains reach ``scan_out`` through the clamps. The TAP's registers are not scanned and the SRAMs are covered by BIST. Only shift is constrained, and no mode times a capture with ``scan_en`` at 0 and ``test_mode`` at 1.
+The lengths are those of the final netlists, each measured by the scan shift simulation and equal to the flow's record (release run). Chains shift one bit per clock at 25 MHz, with clk_pix and clk_cfg in phase, ``scan_en`` and ``test_mode`` held at 1 for the whole shift, and VDD_LANE on. With ``test_mode`` at 1 every clock gate is open while ``scan_en`` is 1, the reset synchronisers are bypassed, every lane's ``rst_n`` follows ``rst_pix_n`` and lane isolation is released, so the lane chains reach ``scan_out`` through the clamps. The TAP's registers are not scanned and the SRAMs are covered by BIST. Only shift is constrained, and no mode times a capture with ``scan_en`` at 0 and ``test_mode`` at 1.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -428,7 +430,7 @@ Over AXI4-Lite the same run is seen in ``STATUS`` (0x0C), where ``BIST_BUSY`` is
    * - ``STATUS`` bits 13:12
      - 10 (done, not busy)
 
-The MBIST simulation on the final netlists of both levels read ``FAIL`` 0x0000 and ``NOT_TESTED`` 0x0 over the TAP and over AXI4-Lite, and with bit 5 of lane 2's test-die SRAM read data forced to 0 it read ``FAIL`` 0x0080 on both (checks run).
+The MBIST simulation on the final netlists of both levels read ``FAIL`` 0x0000 and ``NOT_TESTED`` 0x0 over the TAP and over AXI4-Lite, and with bit 5 of lane 2's test-die SRAM read data forced to 0 it read ``FAIL`` 0x0080 on both (release run).
 
 Views
 -----
@@ -449,16 +451,16 @@ Views
      - For the partition, the top's sign-off, which holds it to the partition's layout. For the top, nothing.
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - timing model from the extracted layout, one session for each corner, without the driving cells and derates of the constraints, with the clock tree latency from the port
-     - For the partition, the top's sign-off timing, and flat timing, which agrees with it within 10 ps on the top's paths (checks run). For the top, nothing.
+     - For the partition, the top's sign-off timing, and flat timing, which agrees with it within 1 ps on the top's own worst paths and finds the worst path from a partition, to ``scan_out[2]``, 0.073 ns better than the view at the slow corner (release run). For the top, nothing.
    * - ``NAME.v``
      - final netlist without fill cells and antenna diodes, for simulation
-     - the own simulations and flat timing ran on the same netlist with its antenna diodes (checks run)
+     - the own simulations and flat timing ran on the same netlist with its antenna diodes (release run)
    * - ``NAME_lvs.v``
      - final netlist with every cell and the supply connections, for LVS
      - Not run through LVS. Sign-off LVS compared the GDS with the database that both netlists are written from.
    * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
      - parasitics of the level's own nets
-     - flat timing at slow and fast and idle power at typical (checks run)
+     - flat timing at slow and fast and idle power at typical (release run)
    * - ``NAME_MODE.sdc``
      - the committed constraints of each mode, func, shift and bist, and at the top also func_iso
      - sign-off timing in every mode at the slow, typical and fast corners
@@ -487,19 +489,19 @@ The following rest on an estimate or on the typical corner alone:
 
 - The slow and fast parasitics scale one extraction with the kit's nominal rules, since the flow's rules are nominal only.
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the kit's nearest.
-- Power and static drop are given at the typical corner only, from activity without cell delays, so glitch power is left out, and the top counts each partition with the 44.5 mW of the lane run. The Liberty views carry no power.
+- Power and static drop are given at the typical corner only, from activity without cell delays, so glitch power is left out, and the top counts each partition with the 44.5 mW of the partition's own sign-off in the release run. The Liberty views carry no power.
 - The supply trunks keep the widths sized for an estimated 80 mW a lane, and carry about 55% of that current at the measured 44.5 mW.
 
-The constraints source the sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register nearest the mean arrival, so timing that reads them needs that file. The views come from the RTL of commit b427cec, which predates the configuration reset described under Resets. In them a write handshake that meets the assertion of ``rst_cfg_n`` can still leave ``LANE_CTRL`` or one table entry partly written, which the pending list holds open (DR-13).
+The constraints source the sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register nearest the mean arrival, so timing that reads them needs that file.
 
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds every open item with its reason. These are the figures of the last runs:
+The pending list (``signoff/pending``) holds every open item with its reason. These are the figures of the release run unless stated:
 
-- The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the checks run).
-- Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. The lane kills 29 of 30 and 19 of 20 with 2 survivors kept (lane run), and the top 28 of 30 and 17 of 20 with 5 kept (top run). Each kept survivor and its reason are in the pending list.
-- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marks three gates in the top's GDS over the ratio of 200 on cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. Sign-off's antenna check does not judge them, because the partitions' abstracts carry no antenna values, and the kit's own deck, which counts a diode, was not run (run record Top to GDS and sign-off, section Antennas across the partition edges).
+- The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the release run).
+- Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. Each level keeps one survivor, the latch condition of ``first_line`` in the lane control, which changes the results only on lines shorter than about 14 columns, and the interface forbids such lines. The extra bench, which reaches inside the design, catches every other mutant, but it does not count at a release. At the release sign-off of each level, which runs the design's own bench alone, the lane catches 29 of 30 and 19 of 20 and the top 28 of 30 and 17 of 20. Each kept survivor and its reason are in the pending list.
+- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marked three gates in the GDS of the top's second pass, before the release run, over the ratio of 200 on cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. Sign-off's antenna check does not judge them, because the partitions' abstracts carry no antenna values, and the kit's own deck, which counts a diode, was not run (run record Top to GDS and sign-off, section Antennas across the partition edges). Neither deck was run on the GDS of the release run.
 
 Runs
 ----
@@ -510,17 +512,8 @@ Runs
    * - Name here
      - Run
      - Record
-   * - top run
-     - ``hzd_top``, second pass to GDS in ``build/hzd_top``, flow at commit 68c094d on the RTL of commit b427cec, and ``signoff run --record`` on it, SIGNOFF PASS
-     - Top to GDS and sign-off, section Second pass
-   * - lane run
-     - ``hzd_lane``, clean rebuild in ``build/hzd_lane`` at commit 1a176a0, and ``signoff run --record`` on it again on the frozen RTL, SIGNOFF PASS
-     - Lane sign-off
-   * - checks run
-     - the project's own checks on the final netlists of both runs above
-     - Own checks on the final netlists
-   * - clock measurement
-     - ``scripts/clock_insertion.sh`` on the final databases and the slow and fast parasitics of both runs above, with the func constraints of each level, written to ``build/integration/clock_insertion.txt``
-     - this manual
+   * - release run
+     - ``make signoff`` at commit 8a206d7 in a clean clone, started 19:24 UTC, with the top's release sign-off following its recording sign-off as ``make signoff`` now orders them. It takes both levels to GDS and views in ``build/hzd_lane`` and ``build/hzd_top``, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks on the final netlists, the clock measurement of ``scripts/clock_insertion.sh``, flat timing and idle power. Both sign-offs of the partition passed. The top's layout check found the committed taps in ``signoff/hzd_top.toml`` 1.44 um off those of the grid stage, so the top's supply sources were renewed from the grid stage's taps before the top's release sign-off, by the commands that ``make top-taps`` now runs, and the top's first recording sign-off read the old taps. That sign-off failed on three reset crossings into ``u_clock_reset.u_axi_live`` that the configuration did not list, and the release sign-off after it was stopped. With those crossings listed, both sign-offs of the top were made again on the same build, and both passed (SIGNOFF PASS) with the figures of the first recording sign-off.
+     - Release run
 
-The clock insertion means of the clock measurement equal the clock arrival figures of the two sign-off runs. A release run replaces these runs, and every figure in this manual is then taken again from it.
+The clock insertion means of the clock measurement equal the clock arrival figures of the sign-offs of both levels.

@@ -123,6 +123,24 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - checks
+   * - release run, lane, ``make signoff`` at 8a206d7
+     - GDS, SIGNOFF PASS and release PASS
+     - +0.128 ns (sign-off)
+     - 0
+     - +0.049 ns (sign-off)
+     - 0
+     - 0, LVS clean
+     - 327,214 um2 cells, 57.6%, unchanged
+     - release
+   * - release run, top on the DR-13 fix
+     - GDS, sign-off failed crossings, then SIGNOFF PASS on the same build
+     - +0.175 ns (sign-off)
+     - 0
+     - +0.002 ns (sign-off)
+     - 0
+     - 0, LVS clean
+     - die 3,828.00 x 2,744.28 um, 60.6%
+     - release, reset_crossing
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 
@@ -130,3 +148,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit b427cec, whose only change to the units since commit e5bc975 is the four-phase BIST handshake of DR-18, found by a bench run with tck stopped. The second top pass, its sign-off and the own checks on its final netlists call for no further RTL change. Coverage and mutants run in CI at both levels (``make test``), and any later RTL change needs a reason from a report, a review finding or a failing test.
+
+The one RTL change since the freeze is the DR-13 fix of commit d6fcdfa, in ``hzd_regfile``, ``hzd_clock_reset`` and ``hzd_top``. Its reason is the partly written ``LANE_CTRL`` or table entry that a write meeting ``rst_cfg_n`` could leave, and its record is the run record of the configuration reset crossing.

@@ -15,16 +15,16 @@ hzd_lane,timed_endpoints,22418
 hzd_lane,wire_length_um,1.05552e+06
 hzd_top,bench_latency_cycles,1046
 hzd_top,bench_mpixels_per_s,450.03
-hzd_top,cell_area_um2,315272
-hzd_top,core_area_um2,1.03595e+07
-hzd_top,die_area_um2,1.05012e+07
-hzd_top,excepted_endpoints,1782
+hzd_top,cell_area_um2,316876
+hzd_top,core_area_um2,1.03634e+07
+hzd_top,die_area_um2,1.05051e+07
+hzd_top,excepted_endpoints,1814
 hzd_top,exceptions,35
-hzd_top,hold_slack_ns,0.044909
+hzd_top,hold_slack_ns,0.002305
 hzd_top,max_delays_ns,48.68
 hzd_top,period_ns,8.68
-hzd_top,power_mw,197.769
-hzd_top,setup_slack_ns,0.463729
-hzd_top,synth_cells,12956
-hzd_top,timed_endpoints,26308
-hzd_top,wire_length_um,1.5945e+06
+hzd_top,power_mw,198.11
+hzd_top,setup_slack_ns,0.174518
+hzd_top,synth_cells,13272
+hzd_top,timed_endpoints,26320
+hzd_top,wire_length_um,1.59601e+06

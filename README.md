@@ -4,39 +4,52 @@ Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's im
 
 ![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-Both levels are **signed off**: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner. Both are routed to GDS with their hand-off views.
+Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 8a206d7, laid out and signed off by one `make signoff` from a clean clone into an empty build folder (the release run, `runs/release.rst`). Later commits change only the sign-off configuration's crossing entries and supply sources, the Makefile's ordering and tap renewal, documents and run records.
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `hzd_top` | SIGNOFF PASS (30 checks), on the repeat | SIGNOFF PASS (31 checks), on the repeat |
+
+The release run itself ended with three failed steps, all in the sign-off set-up and none in the design: `top-check` found the committed supply sources 1.44 um off the taps of the widened die, the top's sign-off failed crossings for want of two entries naming the new synchroniser `u_axi_live`, and the top's release run was stopped once that failure was known. The Makefile and the configuration are fixed, and the top's two sign-off runs were made again on the release run's build. A second clean `make signoff` with the fixes has not been run. What stays open is listed under Status.
 
 ## Targets
 
-The RTL of every figure is that of commit b427cec, at which the RTL is frozen. Both layouts come from the flow as committed at 68c094d, and later commits change no input of either layout. The run records in `runs/` give the run behind each figure.
+Every figure comes from the release run, on the RTL of commit d6fcdfa (the freeze at b427cec with the DR-13 fix), unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload run | at least 450 Mpixel/s | 450.03 Mpixel/s | bench, `+test=workload` |
 | Latency, uncontended | at most 1,048 cycles | 1,046 cycles | bench, `+test=latency` |
-| Coverage, lines and branches | 90% | lane 98.97% and 97.26%, top 99.48% and 98.04% | sign-off, `runs/lane_signoff.rst`, `runs/top_route.rst` |
-| Mutants | 26 of 30, 14 of 20 control | lane 29 and 19, top 28 and 17; 7 survivors listed | sign-off, `signoff/pending` |
-| Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | `runs/lane_signoff.rst` |
-| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 11,800 | `runs/top_route.rst` |
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/lane_signoff.rst` |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.464 ns, hold +0.045 ns, 197.8 mW with the lanes, DRC and LVS clean | `runs/top_route.rst` |
-| Flat timing, both levels, every mode | no negative slack | setup +0.470 ns, hold +0.045 ns | `runs/checks.rst` |
-| Static IR drop | 0.6% lane, 1.0% top | lane 0.06%, top 0.53% (VDD_AON), 0.37% (VDD_LANE), 0.32% (VSS) | sign-off |
-| Idle power, standard cells | at most 15% of full load | 5.68 mW against 132.19 mW, 4.3% | `runs/checks.rst` |
-| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/checks.rst` |
-| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/checks.rst` |
-| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549, 549, 549, 547, 359 | `runs/checks.rst` |
+| Coverage, lines and branches | 90% | lane 100% and 98.63%, top 99.74% and 98.29%; at a release, the main bench alone, lane 98.97% and 97.26%, top 99.5% and 98.0% | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19, with the extra bench; at a release lane 29 and 19, top 28 and 17; 1 survivor at each level listed | sign-off, `signoff/pending` |
+| Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | sign-off |
+| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,113 | sign-off |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release.rst` |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.175 ns, hold +0.002 ns, 198.1 mW with the lanes, DRC and LVS clean | `runs/release.rst` |
+| Outline goals | lane 1.423 mm2, top 10.555 mm2 | lane 2,138.40 x 661.50 um (1.415 mm2), top 3,828.00 x 2,744.28 um (10.505 mm2) | sign-off |
+| Flat timing, both levels, every mode | no negative slack | setup +0.248 ns, hold +0.002 ns | `runs/release.rst` |
+| Static IR drop | 0.6% lane, 1.0% top | lane 0.06%, top 0.73% (VDD_AON), 0.37% (VDD_LANE), 0.32% (VSS) | sign-off |
+| Idle power, standard cells | at most 15% of full load | 5.61 mW against 132.55 mW, 4.2% | `runs/release.rst` |
+| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release.rst` |
+| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release.rst` |
+| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549, 549, 549, 547, 360 | `runs/release.rst` |
+| Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths (378 at the freeze) | `runs/reset_crossing.rst` |
 | Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `make lane-check-final` |
 
 ## Status
 
-Closed: specification, interface manual and review table (DR-1 to DR-18); reference model and self-checking bench; the RTL of every unit, frozen at commit b427cec; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with LEF and per-corner Liberty views; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power and layout checks on the final netlists, each also seen to fail on a bad input.
+Closed: specification, interface manual, integration notes and review table (DR-1 to DR-18); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input.
 
-Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors that the bench cannot observe, and a residual reset-domain crossing at an AXI write that meets `rst_cfg_n` (DR-13). The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
+Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path. A stricter copy of the kit's antenna deck marked three gates at ratios up to 219.8 against 200 in the previous top GDS and was not run on the release GDS. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, and runs `signoff run --early` on the placed lane and on the top's synthesized netlist.
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, and runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail.
 
 | Target | What it does |
 |---|---|
@@ -50,7 +63,9 @@ Open items stand in `signoff/pending` with their figures: the 1.5:1 partition as
 | `make flat-timing`, `make flat-timing-bad` | both levels timed flat in sta, every mode at the slow and fast corners |
 | `make idle-power`, `make idle-power-bad` | idle against full-load standard-cell power from the final netlists |
 | `make lane-check-final`, `make top-check`, `make top-check-bad` | utilization, pin sides, macro orientation and chains of the routed layouts |
-| `make signoff` | rebuilds both levels to GDS and views, runs `signoff` at both levels and every own check, outside CI |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff --record` and `signoff --release` at both levels and every own check, outside CI, and logs each step in `build/signoff/steps/` |
+| `make reset-crossing`, `make reset-crossing-bad` | the configuration reset crossing check on the top's synthesized netlist, and on the frozen RTL's netlist, which must fail |
+| `make top-taps` | renews the sign-off supply sources from the taps of the top's grid stage |
 
 Build results go to `build/`, which is never committed.
 
