@@ -65,22 +65,26 @@ if {$level eq "hzd_top"} {
       [ns [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] [ns [expr {$latest - $earliest}]]
   }
 
-  # worst slack between the two related clocks, with both defined at their ports on aligned edges
+  # worst slack between the two related clocks, with both defined at their ports on aligned edges:
+  # setup and hold on data paths, in the capture clock's path group, and recovery and removal on the
+  # asynchronous clears and presets, in the group of their own
   puts $table ""
-  puts $table [format "%-9s %-18s %-6s %9s %9s" from to corner setup hold]
+  puts $table [format "%-9s %-18s %-6s %9s %9s %9s %9s" from to corner setup hold recovery removal]
   foreach {from to} {clk_pix clk_cfg clk_cfg clk_pix} {
     foreach corner {slow fast} {
       set slacks {}
-      foreach side {max min} {
-        set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-          -corner $corner -group_path_count 1] 0]
-        if {$path eq ""} {
-          lappend slacks -
-        } else {
-          lappend slacks [format %.3f [get_property $path slack]]
+      foreach group [list $to asynchronous] {
+        foreach side {max min} {
+          set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+            -corner $corner -path_group $group -group_path_count 1 -sort_by_slack]
+          if {[llength $paths] == 0} {
+            lappend slacks -
+          } else {
+            lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+          }
         }
       }
-      set line [format "%-9s %-18s %-6s %9s %9s" $from $to $corner {*}$slacks]
+      set line [format "%-9s %-18s %-6s %9s %9s %9s %9s" $from $to $corner {*}$slacks]
       puts $table $line
       puts $line
     }
