@@ -1,7 +1,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: lock function-lane function-top flow-gate early-lane early-top test signoff signoff-lane signoff-top release-lane release-top
+.PHONY: lock function-lane function-top flow-gate early-lane early-top test signoff signoff-lane signoff-top release-lane release-top \
+  signoff-verdict
 
 lock:
 	$(SIGNOFF) lock
@@ -27,7 +28,7 @@ early-top: lane-place
 	$(MAKE) --no-print-directory reset-crossing reset-crossing-bad TOP_LANE_VIEWS=build/hzd_top/lane_views
 	$(SIGNOFF) run signoff/hzd_top.toml --early build/hzd_top/1_synth.v --out build/signoff/early_top
 
-test: function-lane function-top flow-gate early-lane early-top
+test: function-lane function-top flow-gate early-lane early-top signoff-verdict
 	@echo "make test: every step passed"
 
 # the top's run reads the lane's, so the lane goes first
@@ -47,3 +48,22 @@ release-top:
 # the top is laid out at eight threads and the lane at its own six, so that runs repeat
 signoff:
 	SIGNOFF_TOP_THREADS=8 scripts/make_signoff.sh
+
+# the verdict of make signoff on the steps tables of the two release runs (runs/release_steps.txt, whose
+# top-check-bad line ends in FAIL text, and runs/release_first_steps.txt, with three failed steps),
+# and on the release run's table with its last step dropped and with a garbled line, which must fail
+VERDICT_WORK := build/signoff/verdict
+signoff-verdict:
+	mkdir -p $(VERDICT_WORK)
+	cut -d' ' -f1 runs/release_steps.txt > $(VERDICT_WORK)/names.txt
+	scripts/signoff_verdict.sh runs/release_steps.txt $(VERDICT_WORK)/names.txt
+	cut -d' ' -f1 runs/release_first_steps.txt > $(VERDICT_WORK)/first_names.txt
+	! scripts/signoff_verdict.sh runs/release_first_steps.txt $(VERDICT_WORK)/first_names.txt > $(VERDICT_WORK)/first.txt
+	grep -qx 'make signoff: failed: top-check signoff-top release-top' $(VERDICT_WORK)/first.txt
+	sed '$$d' runs/release_steps.txt > $(VERDICT_WORK)/dropped.txt
+	! scripts/signoff_verdict.sh $(VERDICT_WORK)/dropped.txt $(VERDICT_WORK)/names.txt > $(VERDICT_WORK)/dropped_out.txt
+	grep -qx 'make signoff: failed: no result: release-top' $(VERDICT_WORK)/dropped_out.txt
+	sed '3s/ pass / passed /' runs/release_steps.txt > $(VERDICT_WORK)/garbled.txt
+	! scripts/signoff_verdict.sh $(VERDICT_WORK)/garbled.txt $(VERDICT_WORK)/names.txt > $(VERDICT_WORK)/garbled_out.txt
+	grep -q 'table: unparsed:3' $(VERDICT_WORK)/garbled_out.txt
+	@echo "signoff-verdict: the release run passes, and the three bad tables fail"

@@ -4,11 +4,13 @@ set -u
 steps=build/signoff/steps
 mkdir -p "$steps"
 : > "$steps/steps.txt"
+: > "$steps/started.txt"
 started=$(date +%s)
 
 run_step() {
   local step=$1 begin status
   shift
+  echo "$step" >> "$steps/started.txt"
   begin=$(date +%s)
   if make --no-print-directory "$@" "$step" > "$steps/$step.log" 2>&1; then status=pass; else status=FAIL; fi
   printf '%-20s %-5s %6d s  %s\n' "$step" "$status" $(( $(date +%s) - begin )) "$(tail -1 "$steps/$step.log")" >> "$steps/steps.txt"
@@ -41,8 +43,5 @@ wait
 
 cat "$steps/steps.txt"
 printf 'wall time %d min\n' $(( ($(date +%s) - started) / 60 ))
-if grep -q ' FAIL ' "$steps/steps.txt"; then
-  echo "make signoff: failed: $(awk '$2 == "FAIL" {printf "%s ", $1}' "$steps/steps.txt")"
-  exit 1
-fi
-echo "make signoff: every step passed"
+# the verdict reads only each line's status, since a step's last log line may itself say FAIL
+scripts/signoff_verdict.sh "$steps/steps.txt" "$steps/started.txt"
