@@ -169,7 +169,7 @@ The constraints define clk_pix and clk_cfg at their own ports with rising edges 
      - clk_cfg
      - 1.920 ns
      - 0.283 ns
-     - 3.838 ns
+     - 3.815 ns
      - 0.002 ns
    * - clk_cfg
      - clk_pix
@@ -178,7 +178,7 @@ The constraints define clk_pix and clk_cfg at their own ports with rising edges 
      - 4.710 ns
      - 0.128 ns
 
-The row from clk_cfg to clk_pix is the clock measurement's, and the row from clk_pix to clk_cfg is flat timing's, since for that direction the clock measurement gives the reset recovery and removal slack of the master table rather than the worst path. The hold slack of 0.002 ns from ``u_record_buffer.level[8]`` to ``u_regfile.cfg_rdata[24]`` at the fast corner, which sign-off also finds, leaves no room for a clk_cfg edge that trails clk_pix by more than the uncertainty.
+Both rows are the clock measurement's (``make clock-insertion``), which takes setup and hold from the capture clock's path group. Flat timing, which reads the partitions' netlists in place of their views, finds the same hold slack. The hold slack of 0.002 ns from ``u_record_buffer.level[8]`` to ``u_regfile.cfg_rdata[24]`` at the fast corner, which sign-off also finds, leaves no room for a clk_cfg edge that trails clk_pix by more than the uncertainty. The recovery and removal slack of the registers that ``rst_cfg_n`` clears, timed from clk_pix, is 5.227 and 0.780 ns at the slow corner and 7.099 and 0.332 ns at the fast corner.
 
 tck is asynchronous to both. The BIST start and the BIST status cross between tck and clk_pix through synchronisers, and each crossing is bounded to one clk_pix period.
 
@@ -501,7 +501,7 @@ The pending list (``signoff/pending``) holds every open item with its reason. Th
 
 - The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the release run).
 - Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. Each level keeps one survivor, the latch condition of ``first_line`` in the lane control, which changes the results only on lines shorter than about 14 columns, and the interface forbids such lines. The extra bench, which reaches inside the design, catches every other mutant, but it does not count at a release. At the release sign-off of each level, which runs the design's own bench alone, the lane catches 29 of 30 and 19 of 20 and the top 28 of 30 and 17 of 20. Each kept survivor and its reason are in the pending list.
-- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marked three gates in the GDS of the top's second pass, before the release run, over the ratio of 200 on cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. Sign-off's antenna check does not judge them, because the partitions' abstracts carry no antenna values, and the kit's own deck, which counts a diode, was not run (run record Top to GDS and sign-off, section Antennas across the partition edges). Neither deck was run on the GDS of the release run.
+- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marks two gates in the GDS of the release run over the ratio of 200 on cumulative metal area: 219.8 at (390.89, 482.9) um and 205.6 at (364.37, 474.5) um in the partition's own coordinates, so in each of the four lanes. Both lie inside the SRAM of line buffer 0, about 52 um above its pin row, and the pin that drives each was not traced. Sign-off's antenna check passes at both levels; the kit's own antenna deck was not run. The run record Top to GDS and sign-off placed the same two points in the top's west strip, where the deck reports them in the partition's cell; the third gate that it lists, at 200.1 in the GDS of the top's second pass, is not marked in the release run's GDS (Release run, section Strict antenna deck).
 
 Runs
 ----
@@ -513,7 +513,7 @@ Runs
      - Run
      - Record
    * - release run
-     - ``make signoff`` at commit 8a206d7 in a clean clone, started 19:24 UTC, with the top's release sign-off following its recording sign-off as ``make signoff`` now orders them. It takes both levels to GDS and views in ``build/hzd_lane`` and ``build/hzd_top``, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks on the final netlists, the clock measurement of ``scripts/clock_insertion.sh``, flat timing and idle power. Both sign-offs of the partition passed. The top's layout check found the committed taps in ``signoff/hzd_top.toml`` 1.44 um off those of the grid stage, so the top's supply sources were renewed from the grid stage's taps before the top's release sign-off, by the commands that ``make top-taps`` now runs, and the top's first recording sign-off read the old taps. That sign-off failed on three reset crossings into ``u_clock_reset.u_axi_live`` that the configuration did not list, and the release sign-off after it was stopped. With those crossings listed, both sign-offs of the top were made again on the same build, and both passed (SIGNOFF PASS) with the figures of the first recording sign-off.
+     - ``make signoff`` at commit 61994d5 in a clean clone into an empty build folder, started 23:48 UTC, with no step by hand. It takes both levels to GDS and views in ``build/hzd_lane`` and ``build/hzd_top``, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks on the final netlists, the clock measurement of ``scripts/clock_insertion.sh``, flat timing and idle power. Every step passed, and both levels gave SIGNOFF PASS in both runs. Its layouts equal those of the first release run at commit 8a206d7, on the same RTL.
      - Release run
 
 The clock insertion means of the clock measurement equal the clock arrival figures of the sign-offs of both levels.

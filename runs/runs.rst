@@ -123,7 +123,7 @@ One row for each run that decided something. Slack is the worst at the slow corn
      -
      -
      - checks
-   * - release run, lane, ``make signoff`` at 8a206d7
+   * - first release run, lane, ``make signoff`` at 8a206d7
      - GDS, SIGNOFF PASS and release PASS
      - +0.128 ns (sign-off)
      - 0
@@ -132,7 +132,7 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - 327,214 um2 cells, 57.6%, unchanged
      - release
-   * - release run, top on the DR-13 fix
+   * - first release run, top on the DR-13 fix
      - GDS, sign-off failed crossings, then SIGNOFF PASS on the same build
      - +0.175 ns (sign-off)
      - 0
@@ -141,6 +141,15 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - die 3,828.00 x 2,744.28 um, 60.6%
      - release, reset_crossing
+   * - release run, both levels, ``make signoff`` at 61994d5 from a clean clone
+     - GDS, SIGNOFF PASS and release PASS at both levels, every own check passing
+     - lane +0.128 ns, top +0.175 ns (sign-off)
+     - 0
+     - lane +0.049 ns, top +0.002 ns (sign-off)
+     - 0
+     - 0, LVS clean
+     - layouts equal to the run at 8a206d7
+     - release
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

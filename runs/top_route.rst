@@ -127,4 +127,4 @@ At the slow corner the top's clk_pix registers are clocked 3.744 to 4.238 ns aft
 Antennas across the partition edges
 -----------------------------------
 
-Sign-off's antenna check reads the lanes' abstracts, which carry no antenna values, so the top's GDS was also run through a stricter copy of the kit's antenna deck (``antenna.drc`` with diodes not counted as protection, made at run time outside the repository, 23 minutes). It marks three gates, each over the ratio of 200 on the cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. The three stand as found, since sign-off does not judge them and a further repair would need another detailed route; the kit's own deck, which counts a diode, was not run.
+Sign-off's antenna check reads the lanes' abstracts, which carry no antenna values, so the top's GDS was also run through a stricter copy of the kit's antenna deck (``antenna.drc`` with diodes not counted as protection, made at run time outside the repository, 23 minutes). It marks three gates, each over the ratio of 200 on the cumulative metal area: 200.1 at (2,644.0, 220.0) um east of the lane column, and 205.6 and 219.8 at (364.4, 473.5) and (390.9, 481.9) um in the west strip. No gate at a partition pin is marked. The three stand as found, since sign-off does not judge them and a further repair would need another detailed route; the kit's own deck, which counts a diode, was not run. The points are read wrongly here: the deck gives the two western ones in the partition's cell, not in the top's, and they lie inside the SRAM of line buffer 0 of every lane (Release run, section Strict antenna deck).

@@ -8,14 +8,14 @@ Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` give
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 8a206d7, laid out and signed off by one `make signoff` from a clean clone into an empty build folder (the release run, `runs/release.rst`). Later commits change only the sign-off configuration's crossing entries and supply sources, the Makefile's ordering and tap renewal, documents and run records.
+Release 1.0 is the design of commit 61994d5, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run, `runs/release.rst`, 241 minutes). Every one of its 22 steps passed: both levels to GDS and views, `signoff run --record` and `signoff run --release` at both levels, and every own check with its bad input. The command itself still exited with status 1, because its verdict took the word FAIL in the bad layout check's expected output for a failed step; the verdict is fixed and tested on the run's steps table (`make signoff-verdict`), but no whole `make signoff` has run with the fix. Later commits change only that verdict, documents and run records.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
-| `hzd_top` | SIGNOFF PASS (30 checks), on the repeat | SIGNOFF PASS (31 checks), on the repeat |
+| `hzd_top` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 
-The release run itself ended with three failed steps, all in the sign-off set-up and none in the design: `top-check` found the committed supply sources 1.44 um off the taps of the widened die, the top's sign-off failed crossings for want of two entries naming the new synchroniser `u_axi_live`, and the top's release run was stopped once that failure was known. The Makefile and the configuration are fixed, and the top's two sign-off runs were made again on the release run's build. A second clean `make signoff` with the fixes has not been run. What stays open is listed under Status.
+The recording runs left `runs/signoff.csv` unchanged, and the views listings name commit 61994d5 with a clean checkout. The layouts equal, byte for byte in DEF and netlist and without difference in GDS, those of a first `make signoff` of commit 8a206d7 on the same RTL, which ended with three failed steps in the sign-off set-up (supply sources 1.44 um off the taps, two crossing entries missing, and the release run stopped after them); the Makefile and the configuration were fixed before this run.
 
 ## Targets
 
@@ -45,11 +45,11 @@ Every figure comes from the release run, on the RTL of commit d6fcdfa (the freez
 
 Closed: specification, interface manual, integration notes and review table (DR-1 to DR-18); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input.
 
-Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path. A stricter copy of the kit's antenna deck marked three gates at ratios up to 219.8 against 200 in the previous top GDS and was not run on the release GDS. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
+Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path, which the last post-route repair round did not reach. The static drop on VDD_AON rose from 0.53% to 0.73% with the DR-13 fix, and its cause was not examined. The LVS netlist of `make views` was not run through LVS. A stricter copy of the kit's antenna deck marks two gates inside the SRAM of line buffer 0 of each lane at ratios of 205.6 and 219.8 against 200 in the release GDS, which sign-off's antenna check passes. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, and runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail.
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, and holds the verdict of `make signoff` to the release run's steps table and to three bad ones (`make signoff-verdict`).
 
 | Target | What it does |
 |---|---|
@@ -63,7 +63,7 @@ Open items stand in `signoff/pending` with their figures: the 1.5:1 partition as
 | `make flat-timing`, `make flat-timing-bad` | both levels timed flat in sta, every mode at the slow and fast corners |
 | `make idle-power`, `make idle-power-bad` | idle against full-load standard-cell power from the final netlists |
 | `make lane-check-final`, `make top-check`, `make top-check-bad` | utilization, pin sides, macro orientation and chains of the routed layouts |
-| `make signoff` | rebuilds both levels to GDS and views, runs `signoff --record` and `signoff --release` at both levels and every own check, outside CI, and logs each step in `build/signoff/steps/` |
+| `make signoff` | rebuilds both levels to GDS and views, runs `signoff --record` and `signoff --release` at both levels and every own check, outside CI, logs each step in `build/signoff/steps/`, and passes only if every step that it started passed (`scripts/signoff_verdict.sh`) |
 | `make reset-crossing`, `make reset-crossing-bad` | the configuration reset crossing check on the top's synthesized netlist, and on the frozen RTL's netlist, which must fail |
 | `make top-taps` | renews the sign-off supply sources from the taps of the top's grid stage |
 
