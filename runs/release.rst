@@ -67,7 +67,7 @@ Minutes are wall time. After the lane's layout, the top's layout ran beside the 
 Figures against the records
 ---------------------------
 
-Every figure that the two recording runs wrote to ``runs/signoff.csv`` equals the committed one, byte for byte, and each release run held its level's figures within 2% of them. The layouts equal those of the first release run below, of commit 8a206d7 on the same RTL: the final DEF and netlist of each level are identical byte for byte, and ``strmcmp`` finds no difference between the GDS files of either level, whose bytes differ only in the time stamps. The lane's Liberty views are identical too. So every figure of the first release run's tables below stands for this run as well.
+Every figure that the two recording runs wrote to ``runs/signoff.csv`` equals the committed one, byte for byte, and each release run held its level's figures within 2% of them. The layouts equal those of the first release run below, of commit 8a206d7 on the same RTL: the final DEF and netlist of each level are identical byte for byte, and ``strmcmp`` finds no difference between the GDS files of either level. The two top GDS files still differ in 3,000 bytes at the same length; which records hold those bytes was not read. The lane's Liberty views are identical too. So every figure of the first release run's tables below stands for this run as well.
 
 .. list-table::
    :header-rows: 1
