@@ -3,6 +3,8 @@ Hazebrouck-D2D integration
 
 ``hzd_top`` is placed in the chip as one hard block in IHP SG13G2. It holds the four lane partitions ``hzd_lane`` on the switched supply VDD_LANE and the register file, merge, record buffer, memory BIST controller and TAP on VDD_AON, and it runs at 115.2 MHz. Port and register behaviour is defined in the interface manual and the design in the specification. Each figure measured on the layout names the run that made it, and the runs are listed under Runs.
 
+These notes describe release 1.0 (commit 61994d5). Release 1.1 lays the top out again on a narrower outline with new supply trunks and taps; its outline, tap coordinates and clock figures replace those below from its release run.
+
 Outline and pins
 ----------------
 
@@ -497,7 +499,7 @@ The constraints source the sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arr
 Open items
 ----------
 
-The pending list (``signoff/pending``) holds every open item with its reason. These are the figures of the release run unless stated:
+The pending list (``tb/pending``) holds every open item with its reason. These are the figures of the release run unless stated:
 
 - The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the release run).
 - Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. Each level keeps one survivor, the latch condition of ``first_line`` in the lane control, which changes the results only on lines shorter than about 14 columns, and the interface forbids such lines. The extra bench, which reaches inside the design, catches every other mutant, but it does not count at a release. At the release sign-off of each level, which runs the design's own bench alone, the lane catches 29 of 30 and 19 of 20 and the top 28 of 30 and 17 of 20. Each kept survivor and its reason are in the pending list.

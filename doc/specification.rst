@@ -359,12 +359,14 @@ Power grid
 TopMetal2 runs east to west and TopMetal1 north to south. Each rail enters at six TopMetal2 taps, three on the north edge and three on the south edge. The partitions' TopMetal1 straps end at their outlines and must not carry the other lanes' current, so the top needs its own north-to-south metal for every rail (DR-3):
 
 - TopMetal1 trunks for VDD_LANE and VSS the full die height in the west strip,
-- TopMetal1 trunks for VDD_LANE, VSS and VDD_AON the full die height in the east strip, over the top's logic next to the clamps,
+- TopMetal1 trunks the full die height over the east region: VDD_LANE over the top's logic beside the clamps, with the clock spine under it, and VDD_AON and VSS over the record SRAMs, VDD_AON across each bank's pin band (DR-20),
 - TopMetal2 straps for VDD_LANE and VSS across each partition, joining its TopMetal1 pins and ending on the trunks at both sides,
 - TopMetal2 edge straps that join each trunk to its rail's taps, which sit over that rail's trunks,
-- Metal1 rails, Metal5 straps and TopMetal1 over the top's logic and the record SRAMs, joined to TopMetal2 straps of VDD_AON and VSS.
+- Metal1 rails, and TopMetal1 straps of VDD_AON and VSS over the top's logic between the east VDD_LANE trunk and the SRAMs, joined to TopMetal2 straps of VDD_AON and VSS.
 
-For VDD_LANE the north edge has two taps over the west trunk and one over the east trunk, and the south edge the reverse, so each trunk is fed by three taps. VSS, drawn as three trunks, has one tap on each edge over each of them. VDD_AON has its three taps on each edge over its trunk. The taps are given to sign-off as the supply sources. The trunks are reserved before signal routing, because the top's signals also use TopMetal1 in the east strip.
+VDD_LANE joins no Metal1 rail of the top, so its trunk over the logic drops no via stacks and leaves Metal2 to Metal5 to the top's signals. A VDD_AON or VSS trunk drops a via stack to every Metal1 rail under it, so those two lie over the SRAMs, whose Metal4 supply straps they join: the SRAMs' VDD! straps lie in the 38.8 um band beside their pins and the VDDARRAY! straps beyond it, so the VDD_AON trunk covers the band and reaches past it, and VSS covers the rest. No standard cell row lies between a record bank and the east edge (DR-21), and the channel between lanes 1 and 2 has rows only over the west part of the column, for the repeaters of the wires that cross it.
+
+For VDD_LANE the north edge has two taps over the west trunk and one over the east trunk, and the south edge the reverse, so each trunk is fed by three taps. VSS, drawn as two trunks, is tapped in the same way. VDD_AON has its three taps on each edge over its trunk. The taps are given to sign-off as the supply sources. The trunks are reserved before signal routing, because the top's signals also use TopMetal1 over the east region.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -374,16 +376,19 @@ The static drop limit is 2% on each rail at 1.25 times the power of the full-loa
 Trunk widths
 ~~~~~~~~~~~~
 
-The lane trunks are sized from the lane current. Until the workload power is measured, a lane at full load is assumed to take 80 mW at 1.2 V (estimate, to be replaced by the measured workload power). About 33 mW of this is the three line buffers, each making a read and a write every cycle at 47.6 uW/MHz per access (datasheet of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, section Power Characteristics, typical corner). The remaining 47 mW is an allowance for the 16,000 cells. A lane then draws 67 mA and the four lanes 267 mA. Each partition is joined to both the west and the east trunk, so each VDD_LANE trunk carries about half, I = 133 mA.
+Release 1.0 sized the trunks for an estimated 80 mW lane and 50 mW of top logic: 175 um for each lane trunk and its VSS return, 110 um for VDD_AON and 285 um for the east VSS, which with their slits took about 1,190 um of a 3,828 um die. Release 1.1 sizes them from the drop that sign-off measured on release 1.0 at the workload's power (44.5 mW a lane), split by where it falls (run record of the top outline, section Drop map):
 
-A trunk of length H, fed from both ends and loaded evenly along its length, has its largest drop at the middle, dV = I x Rs x H / (8 x W). TopMetal1 has Rs = 0.021 ohm per square in the IHP SG13G2 technology LEF (layer TopMetal1, RESISTANCE RPERSQ). The typical interconnect technology file of the PDK gives 0.018 ohm per square, so the LEF value is the conservative one. The trunk is given half of the top's 12 mV, and the other 6 mV is left for the TopMetal2 straps across the partitions, the edge straps and the via arrays. With H = 3,000 um and dV = 6 mV:
+============ ========= ============= ========================= ========== ================
+Rail         Worst     Along trunk   Edge straps, straps        Local rail Worst point
+                       (width)       across, vias
+============ ========= ============= ========================= ========== ================
+VDD_LANE     4.48 mV   2.70 mV (175) 1.78 mV                   none       u_lane1 pin
+VSS          3.85 mV   2.61 mV (175) 1.24 mV                   none       u_lane2 pin
+VDD_AON      8.81 mV   0.95 mV (110) 0.02 mV                   7.84 mV    east of the lower record bank
+============ ========= ============= ========================= ========== ================
 
-  W = 0.133 A x 0.021 ohm x 3,000 um / (8 x 0.006 V) = 175 um
+The part along a trunk scales with 1/W, and the rest does not. Each rail is designed to at most 0.85% (10.2 mV), keeping 0.15% of the top's 1.0% for later changes and for images denser than the workload. For VDD_LANE, 1.78 mV + 2.70 mV x 175 / W <= 10.2 mV gives W >= 56 um; each lane trunk is drawn at 75 um, three straps of 25 um, for an expected 8.1 mV (0.67%). The west VSS trunk returns the same current and gets the same 75 um, for about 7.3 mV (0.61%).
 
-TopMetal1 wider than 30 um needs slits (SG13G2 layout rules, rule Slt.c.TM1), so each trunk is drawn as seven straps of 25 um. The LEF's DC current density for TopMetal1, 15 mA per um of width, asks only 4.5 um for the 67 mA at each trunk end and does not limit the width. The west VSS trunk returns the same current and has the same width, so the west strip is about 400 um wide.
+VDD_AON's worst point was a Metal1 rail east of the lower record bank, 7.84 mV of the 8.81 mV, which the rows' removal takes away (DR-21). Its trunk drops 0.95 mV at 110 um; over the SRAMs' pin band it is drawn at 50 um, three straps of 16.7 um covering the band and the first VDDARRAY! straps, for about 2.1 mV along it. The east VSS trunk lies over the rest of the SRAMs at 110 um, five straps of 22 um; it carries less than the west one, whose 2.61 mV at 175 um was the larger share.
 
-The east strip carries the top's own current as well. The top is assumed to take 50 mW at full load (estimate), 21 mW of it in the two record banks at 91.4 uW/MHz per access with one write and one read per cycle, so 42 mA. Most of this load is at mid-height in the merge and the record buffer. A load concentrated at the middle of a trunk fed from both ends drops twice as much as an even load, dV = I x Rs x H / (4 x W), which gives about 110 um for the VDD_AON trunk. The east VSS trunk returns the east half of the lane current and the top's current, whose drops add, and needs about 285 um. The east VDD_LANE trunk is 175 um like the west one.
-
-In the layout the east VSS is drawn as two trunks, 175 um beside the east VDD_LANE trunk and 110 um beside the VDD_AON trunk, and the trunks with their slits make the die 3,826.56 um wide.
-
-The measured workload power of a lane is 44.5 mW at the typical corner, about 55% of the estimate, so the lane trunks carry about 37 mA a lane against the 67 mA they were sized for. The widths are kept. Sign-off at the top, with the six taps of each rail as sources, reads a drop of 0.37% on VDD_LANE, 0.53% on VDD_AON and 0.32% on VSS against the top's 1.0%, and the lane's own drop is 0.06% against its 0.6%. Narrower trunks would save die width, but were not tried.
+TopMetal1 wider than 30 um needs slits (SG13G2 layout rules, rule Slt.c.TM1), so every strap is at most 25 um wide with 5 um between straps. The LEF's DC current density for TopMetal1, 15 mA per um of width, asks about 2.3 um for the 35 mA measured at the end of a lane trunk and does not limit the width.

@@ -9,11 +9,13 @@ TOP_LANE_DB ?= build/hzd_lane/3_place.odb
 TOP_LANE_VIEWS ?= build/hzd_lane/views
 
 # power grid
-# total trunk widths in um, from the specification's power grid section: 175 um for each
-# VDD_LANE trunk and its VSS return, 110 um for VDD_AON, whose VSS return beside it makes
-# the east VSS 285 um; each trunk is drawn as straps of at most 25 um
-export LANE_TRUNK_WIDTH ?= 175
-export AON_TRUNK_WIDTH ?= 110
+# total trunk widths in um, from the specification's section on trunk widths, derived from the
+# measured power of release 1.0: 75 um for each VDD_LANE trunk and the west VSS trunk, 50 um for
+# VDD_AON over the record srams' pin band and 110 um for the east VSS over the rest of the srams;
+# each trunk is drawn as straps of at most 25 um
+export LANE_TRUNK_WIDTH ?= 75
+export AON_TRUNK_WIDTH ?= 50
+export EAST_VSS_TRUNK_WIDTH ?= 110
 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := $(wildcard constraints/hzd_top/*.sdc)
@@ -65,7 +67,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/scripts/top_floorplan.
 
 top-pdn: $(TOP_BUILD)/2_pdn.odb
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_trunks.tcl
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_trunks.tcl mk/top.mk
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_pdn.log flow/scripts/top_pdn.tcl
 
 top-place: $(TOP_BUILD)/3_place.odb
@@ -161,8 +163,10 @@ top-check-bad:
 	  echo "top-check-bad: the turned record bank passed"; exit 1; fi
 	grep -E '^FAIL hzd_top.macro_orientation.u_record_buffer.bank\[1\]' $(TOP_BUILD)/reports/check_macro_orientation.txt
 
+# the top's utilization counts the four partitions, about 70% of release 1.1's core, so its
+# ceiling is 85% where a level of standard cells keeps 70%
 TOP_CHECK = openroad -python -exit -no_init scripts/check_floorplan.py --level hzd_top \
-  --limits signoff/hzd_top.limits.toml --no-settings \
+  --limits signoff/hzd_top.limits.toml --no-settings --utilization-ceiling 85 \
   --pins 'west:pix*' --pins 'east:rec_*' --pins 'south:*' \
   --macro-orientation R90,R270 --macro-pins-face west --partition hzd_lane:R0 \
   --chains 5 --first-chain 16 --chain-length 700

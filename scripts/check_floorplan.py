@@ -31,7 +31,7 @@ parser.add_argument("--scan-out", default="scan_out[{}]")
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--scan-pins", default="SCD SCE CLK Q", help="scan data, scan enable, clock and output pins of a scan flop")
 parser.add_argument("--first-stages", nargs="*", default=["*.meta*"], help="synchroniser first stages, which no chain may end on")
-parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--pending", default="tb/pending")
 args = parser.parse_args()
 
 failures = []

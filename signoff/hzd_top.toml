@@ -49,6 +49,12 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sram_fault +sram=2 +stuck=0", "+test=sram_fault +sram=2 +stuck=1", "+test=sram_fault +sram=7 +stuck=0", "+test=sram_fault +sram=12 +stuck=0", "+test=sram_fault +sram=12 +stuck=1", "+test=gate_drain", "+test=tck_stopped"]
 
+# release 1.1: the outline from measured power, about 3,280 um wide at the column's height
+# (the specification's section on trunk widths); the locked goal of 10,555,000 stays beside it
+[[goal]]
+figure = "die_area_um2"
+max = 9000000
+
 # structure
 [[allow]]
 what = "unread_input"
@@ -177,6 +183,6 @@ load_ff = 20
 # three taps of each rail on each TopMetal2 edge strap, as the grid stage places them
 # (build/hzd_top/supply_taps.toml, written by flow/scripts/top_pdn.tcl)
 [power]
-sources.VDD_LANE = [["TopMetal2", 157.98, 21.34], ["TopMetal2", 3158.91, 21.34], ["TopMetal2", 3261.41, 21.34], ["TopMetal2", 106.73, 2712.94], ["TopMetal2", 209.23, 2712.94], ["TopMetal2", 3210.16, 2712.94]]
-sources.VDD_AON = [["TopMetal2", 3549.33, 71.34], ["TopMetal2", 3592.66, 71.34], ["TopMetal2", 3635.99, 71.34], ["TopMetal2", 3549.33, 2662.94], ["TopMetal2", 3592.66, 2662.94], ["TopMetal2", 3635.99, 2662.94]]
-sources.VSS = [["TopMetal2", 367.98, 46.34], ["TopMetal2", 3420.16, 46.34], ["TopMetal2", 3727.66, 46.34], ["TopMetal2", 367.98, 2687.94], ["TopMetal2", 3420.16, 2687.94], ["TopMetal2", 3727.66, 2687.94]]
+sources.VDD_LANE = [["TopMetal2", 97.98, 21.34], ["TopMetal2", 2420.13, 21.34], ["TopMetal2", 2462.63, 21.34], ["TopMetal2", 76.73, 2712.94], ["TopMetal2", 119.23, 2712.94], ["TopMetal2", 2441.38, 2712.94]]
+sources.VDD_AON = [["TopMetal2", 2766.29, 71.34], ["TopMetal2", 2784.62, 71.34], ["TopMetal2", 2802.95, 71.34], ["TopMetal2", 2766.29, 2662.94], ["TopMetal2", 2784.62, 2662.94], ["TopMetal2", 2802.95, 2662.94]]
+sources.VSS = [["TopMetal2", 187.98, 46.34], ["TopMetal2", 2849.62, 46.34], ["TopMetal2", 2914.62, 46.34], ["TopMetal2", 166.73, 2687.94], ["TopMetal2", 209.23, 2687.94], ["TopMetal2", 2882.12, 2687.94]]

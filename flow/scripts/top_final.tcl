@@ -25,6 +25,7 @@ set report build/hzd_top/6_final.rpt
 close [open $report w]
 report_slack final
 report_register_clocks final
+report_cross_hold final
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format end >> $report
   report_checks -path_delay min -corner $corner -group_path_count 10 -format end >> $report

@@ -63,25 +63,27 @@ set core_height [snap [expr {$column_height + 2 * $column_clearance}] $row_heigh
 set trunk_spacing 5.0
 set trunk_clearance 10.0
 set lane_trunk_width $::env(LANE_TRUNK_WIDTH)
-set aon_trunk_width $::env(AON_TRUNK_WIDTH)
 set port_band 30.0
 set aon_strap_width 5.0
 source [file dirname [info script]]/top_trunks.tcl
 set west_strip [expr {$port_band + $aon_strap_width + 2 * [trunk_span $lane_trunk_width] + 3 * $trunk_spacing + $trunk_clearance}]
 set west_strip [snap $west_strip $site_width]
 
-# east strip: VDD_LANE, VSS, VDD_AON and VSS trunks
-# pdngen wants a stripe's offset plus its full width inside the core, so the last trunk keeps 20 um clear
-set east_strip [expr {$trunk_clearance + 2 * [trunk_span $lane_trunk_width] + 2 * [trunk_span $aon_trunk_width] + 4 * $trunk_spacing + 20.0}]
-set east_strip [snap $east_strip $site_width]
+# east margin: the east trunks lie over the top's logic and the record srams (top_pdn.tcl),
+# and pdngen wants a stripe's offset plus its full width inside the core, so the last trunk,
+# which ends a few um past the srams' east edge, keeps about 20 um clear of the core edge
+set east_strip 20.0
 
 # east region: clamps, logic beside the record srams, the srams
 # logic is spread over the core height at the utilization below,
-# after scan flops, port buffers and repair have grown it by about a third
+# after scan flops, port buffers and repair have grown it by about a third;
+# with no rows from the srams to the east edge, 0.45 left the placer spilling cells into the
+# channel between lanes 1 and 2 and the west strip, and global routing overflowed at the
+# channel's east end, so the band is held to about a third
 set clamp_band 15.0
 set sram_halo 10.0
 set sram_channel 50.0
-set utilization 0.45
+set utilization 0.32
 set logic_width [expr {$cell_area * 1.35 / $utilization / $core_height}]
 set east_width [snap [expr {5.0 + $clamp_band + $logic_width + $sram_width + 2 * $sram_halo}] $site_width]
 
@@ -150,6 +152,46 @@ foreach inst [concat $lanes $srams] {
   [$block findInst $inst] setPlacementStatus FIRM
 }
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0
+
+# a row loses the part between x0 and x1 (dbu), keeping what lies on either side
+proc cut_row_span {block row x0 x1} {
+  set box [$row getBBox]
+  if {[$box xMax] <= $x0 || [$box xMin] >= $x1} return
+  set site [$row getSite]
+  set step [$site getWidth]
+  set name [$row getName]
+  lassign [$row getOrigin] row_x row_y
+  set row_end [$box xMax]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($x0 - $row_x) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+  }
+  set east_x [expr {$row_x + (($x1 - $row_x + $step - 1) / $step) * $step}]
+  set east_sites [expr {($row_end - $east_x) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+  }
+}
+
+# the channel between lanes 1 and 2 keeps rows only over the west part of the column, for the
+# repeaters of the pixel controls that cross it; with rows up to the east region the placer filled
+# the channel's east end with the merge's queue registers, and global routing overflowed at its mouth
+set channel_y0 [ord::microns_to_dbu [expr {$middle_y - $lane_channel / 2}]]
+set channel_y1 [ord::microns_to_dbu [expr {$middle_y + $lane_channel / 2}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_y0 || [$box yMax] > $channel_y1} continue
+  cut_row_span $block $row [ord::microns_to_dbu [expr {$column_x0 + 1200.0}]] [ord::microns_to_dbu [expr {$column_x1 + 5.0}]]
+}
+
+# no rows from the srams' halo to the east edge: a row there is fed on VDD_AON only from the trunk
+# over the srams, along its Metal1 rail (design review DR-21), and with no rows the trunks over the
+# srams drop no via stacks, so the record ports' wires pass between the srams on Metal2 to Metal5
+foreach row [$block getRows] {
+  cut_row_span $block $row [ord::microns_to_dbu [expr {$sram_x - $sram_halo}]] [ord::microns_to_dbu $core_x1]
+}
 
 # pixel pins, level with the partition pins they feed
 foreach bterm [$block getBTerms] {

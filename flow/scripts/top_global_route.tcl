@@ -78,6 +78,10 @@ check_antennas -report_file build/hzd_top/5_1_grt_antennas.rpt
 
 estimate_parasitics -global_routing
 report_slack "global route"
+report_cross_hold "global route"
+# the scan output of lane 0, which runs about 2.5 mm along the east region to the south edge
+set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_ports {scan_out[2]}]] 0]
+puts [format "global route: slow setup to scan_out\[2\] %.3f ns" [get_property $path slack]]
 close [open $report w]
 foreach corner {slow fast} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -format end >> $report

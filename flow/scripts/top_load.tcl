@@ -58,12 +58,15 @@ proc report_register_clocks {stage} {
 # hold endpoints that repair_timing leaves (RSZ-0064), each given a delay cell ahead of its pin
 # where setup allows; insert_buffer crashed on these load pins, so the cells are wired in odb
 # parasitics: how the nets are estimated again after each round, or none on extracted ones
-proc mend_hold {prefix margin parasitics} {
+# from, to: launch and capture clocks, to mend only the paths between them
+proc mend_hold {prefix margin parasitics {from ""} {to ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set count 0
+  set clocks {}
+  if {$from ne ""} { lappend clocks -from [get_clocks $from] -to [get_clocks $to] }
   for {set round 0} {$round < 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    set ends [find_timing_paths -path_delay min {*}$clocks -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
     set pins [lmap end $ends {get_property $end endpoint}]
     set mended 0
     foreach pin $pins {
@@ -86,4 +89,15 @@ proc mend_hold {prefix margin parasitics} {
     }
   }
   puts "$prefix: $count delay cells at hold endpoints"
+}
+
+# worst hold slack at the fast corner in each direction between clk_pix and clk_cfg
+proc report_cross_hold {stage} {
+  foreach {from to} {clk_pix clk_cfg clk_cfg clk_pix} {
+    set path [lindex [find_timing_paths -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to] \
+      -path_group $to -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { error "$stage: no hold path from $from to $to" }
+    puts [format "%s: fast hold %s to %s %.3f ns at %s" $stage $from $to \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
 }

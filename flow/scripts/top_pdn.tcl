@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
 }
 set column_x0 [ord::dbu_to_microns [[[$block findInst [lindex $lanes 0]] getBBox] xMin]]
 set column_x1 [ord::dbu_to_microns [[[$block findInst [lindex $lanes 0]] getBBox] xMax]]
-set sram_x1 [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getBBox] xMax]]
+set sram_x0 [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getBBox] xMin]]
 
 # supply connections
 # the partitions sit on the switched VDD_LANE, everything else on VDD_AON, and both use VSS
@@ -46,11 +46,16 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # trunks, the full core height on TopMetal1
 # west of the column: a VDD_AON strap for the port buffers, then VDD_LANE and VSS;
-# in the east strip: VDD_LANE, VSS, VDD_AON and VSS
+# east of it (design review DR-20): VDD_LANE over the logic beside the clamps, with the clock
+# spine under it, since it joins no Metal1 rail of the top and leaves Metal2 to Metal5 to signals;
+# then VDD_AON over the record srams' pin band, where their VDD! straps are, reaching into the
+# VDDARRAY! straps beyond it, and VSS over the rest of the srams
 set lane_trunk_width $::env(LANE_TRUNK_WIDTH)
 set aon_trunk_width $::env(AON_TRUNK_WIDTH)
+set east_vss_trunk_width $::env(EAST_VSS_TRUNK_WIDTH)
 set trunk_spacing 5.0
 set aon_strap_width 5.0
+set clamp_band 20.0
 
 source [file dirname [info script]]/top_trunks.tcl
 set lane_span [trunk_span $lane_trunk_width]
@@ -59,13 +64,15 @@ set trunks [list [list VDD_AON [expr {$x - $trunk_spacing - $aon_strap_width}] $
 lappend trunks [list VDD_LANE $x $lane_trunk_width]
 lappend trunks [list VSS [expr {$x + $lane_span + $trunk_spacing}] $lane_trunk_width]
 
-set x [expr {$sram_x1 + 20.0}]
-foreach net {VDD_LANE VSS VDD_AON VSS} width [list $lane_trunk_width $lane_trunk_width $aon_trunk_width $aon_trunk_width] {
-  lappend trunks [list $net $x $width]
-  set x [expr {$x + [trunk_span $width] + $trunk_spacing}]
-}
-if {[lindex $trunks 0 1] < $core_x0 + 20.0 || $x > $core_x1} {
-  error "the trunks do not fit in the strips beside the column and the srams"
+set east_lane_x [expr {$column_x1 + $clamp_band}]
+lappend trunks [list VDD_LANE $east_lane_x $lane_trunk_width]
+set logic_x0 [expr {$east_lane_x + $lane_span + $trunk_spacing}]
+lappend trunks [list VDD_AON $sram_x0 $aon_trunk_width]
+set x [expr {$sram_x0 + [trunk_span $aon_trunk_width] + $trunk_spacing}]
+lappend trunks [list VSS $x $east_vss_trunk_width]
+set x [expr {$x + [trunk_span $east_vss_trunk_width]}]
+if {[lindex $trunks 0 1] < $core_x0 + 20.0 || $x > $core_x1 - 20.0} {
+  error "the trunks do not fit in the west strip and over the srams"
 }
 
 # a single stripe's offset is its centre line
@@ -79,10 +86,10 @@ foreach trunk $trunks {
   }
 }
 
-# VDD_AON and VSS straps on TopMetal1 over the top's logic and the record srams
+# VDD_AON and VSS straps on TopMetal1 over the top's logic, between the east VDD_LANE trunk
+# and the VDD_AON trunk over the srams
 set strap_pitch 40.0
-set logic_x0 [expr {$column_x1 + 10.0}]
-set logic_x1 [expr {$sram_x1 + 10.0}]
+set logic_x1 [expr {$sram_x0 - $trunk_spacing}]
 add_pdn_stripe -grid top -layer TopMetal1 -nets {VDD_AON VSS} -width 4.0 -spacing 4.0 \
   -offset [expr {$logic_x0 - $core_x0}] -pitch $strap_pitch \
   -number_of_straps [expr {int(($logic_x1 - $logic_x0 - 12.0) / $strap_pitch) + 1}]

@@ -1,0 +1,83 @@
+Top outline from measured power (release 1.1)
+=============================================
+
+Release 1.1 lays the top out again on an outline derived from the power that release 1.0's release run measured, with the partition ``hzd_lane`` as released. This record holds the runs that decided something, failed ones included, with the tools' own lines. The plan is in the architecture plan, section "Release 1.1: the top's outline from measured power", and the review findings are DR-19 to DR-21.
+
+Drop map of release 1.0
+-----------------------
+
+Read from the files that sign-off's ir check wrote in release 1.0's release run (commit 61994d5, ``build/signoff/release_top/ir``), by ``scripts/drop_map.py``, which splits each rail's worst drop into the part along each TopMetal1 trunk (current x length over the trunk's summed strap width, with the currents of the sign-off's current file and the LEF's 0.021 ohm per square), the local Metal1 rail (the worst point against the best point of its row) and the rest, in the edge straps, the TopMetal2 straps across the partitions and the via arrays::
+
+    python3 scripts/drop_map.py --ir <release 1.0 ir folder> \
+      --trunk VDD_LANE:40:270:175 --trunk VDD_LANE:3090:3320:175 --trunk VSS:280:480:175 \
+      --trunk VSS:3330:3530:175 --trunk VSS:3660:3800:110 --trunk VDD_AON:3530:3660:110 \
+      --edge VDD_LANE:21.34:2712.94 --edge VSS:46.34:2687.94 --edge VDD_AON:71.34:2662.94
+
+    VDD_LANE: worst 4.48 mV (0.373%) at u_lane1 (1567.86, 1718.01)
+      trunk x 40 to 270, 175 um: 2.70 mV from the edge strap at y 2713 (22479 mA um)
+      trunk x 3090 to 3320, 175 um: 2.16 mV from the edge strap at y 2713 (18041 mA um)
+      rest (edge straps, straps across, vias): 1.78 mV after the trunk with the larger share
+    VDD_AON: worst 8.81 mV (0.734%) at FILLER_292_6469 (3117.12, 1118.88)
+      local rail: 7.84 mV, from the row's best point FILLER_293_7932 (3817.68, 1118.88) at 0.97 mV
+      trunk x 3530 to 3660, 110 um: 0.95 mV from the edge strap at y 71 (4976 mA um)
+      rest (edge straps, straps across, vias): 0.02 mV after the trunk with the larger share
+    VSS: worst 3.85 mV (0.321%) at u_lane2 (1530.06, 1026.27)
+      trunk x 280 to 480, 175 um: 2.61 mV from the edge strap at y 46 (21727 mA um)
+      trunk x 3330 to 3530, 175 um: 1.38 mV from the edge strap at y 46 (11466 mA um)
+      trunk x 3660 to 3800, 110 um: 1.25 mV from the edge strap at y 46 (6551 mA um)
+      rest (edge straps, straps across, vias): 1.24 mV after the trunk with the larger share
+
+The split is an estimate: the trunk part takes the currents of the solver's own resistors but the strap widths of the drawn grid, and the rest is what is left. The partitions' supply pins are single points in the voltage file, so VDD_LANE and VSS have no local rail at their worst points.
+
+DR-21 is confirmed, with a corrected figure. The sign-off's own lines along the worst row (y 1118.88) of ``VDD_AON.voltage.csv``, from the lower record bank's east edge to the VDD_AON trunk at x 3538 to 3656::
+
+    FILLER_292_6469,VDD,Metal1,3117.1200,1118.8800,1.191192
+    FILLER_293_6507,VDD,Metal1,3133.6800,1118.8800,1.191239
+    FILLER_292_6841,VDD,Metal1,3295.6800,1118.8800,1.192881
+    FILLER_292_7272,VDD,Metal1,3502.5600,1118.8800,1.197937
+    FILLER_293_7328,VDD,Metal1,3529.4400,1118.8800,1.198724
+    FILLER_292_7392,VDD,Metal1,3560.1600,1118.8800,1.198981
+    FILLER_293_7932,VDD,Metal1,3817.6800,1118.8800,1.199031
+
+The row's rail climbs 7.8 mV over the 420 um to the trunk, so 0.65% of the 0.73% is that Metal1 rail, not the 0.56% that DR-21 estimated, and the trunk and everything above it take 0.08%.
+
+Trunk widths
+------------
+
+Derived in the specification, section Trunk widths, from the split above, each rail designed to at most 0.85% (10.2 mV): each VDD_LANE trunk and the west VSS trunk 75 um (three straps of 25 um), VDD_AON 50 um over the record banks' pin band (three straps of 16.7 um), the east VSS 110 um over the rest of the banks (five straps of 22 um). Expected: VDD_LANE 1.78 + 2.70 x 175 / 75 = 8.1 mV (0.67%), VSS 1.24 + 2.61 x 175 / 75 = 7.3 mV (0.61%), VDD_AON about 2.1 mV along its trunk with the rail east of the banks gone.
+
+Runs of the new top
+-------------------
+
+Each run takes the top from the floorplan through the own stages with the partition's release views (``build/hzd_lane`` of the release build, equal in DEF and views to release 1.0), the trunk widths above and eight threads, as ``make signoff`` lays the top out. The first two runs were at six threads; placement, the clock tree and global routing gave the same figures at eight.
+
+Run A, logic band at 45% (0.45 in the floorplan's utilization), 2,888.00 x 2,744.28 um. The floorplan puts the east VDD_LANE trunk beside the clamps, VDD_AON and VSS over the record banks, and no rows from the banks to the east edge. Placement left 35 sequential cells in the west strip, all of them ``u_merge.queue_entry[2][*]`` registers at x 11 to 215 um level with the channel between lanes 1 and 2, and filled the channel's east end. The clock tree over those sinks came out with a skew of 1.02 ns and needed 864 hold buffers::
+
+    clock tree: fast clk_pix latency 1.819 to 2.847 ns, mean 2.338 ns, skew 1.028 ns over 2194 registers
+    [INFO RSZ-0032] Inserted 864 hold buffers.
+
+Global routing overflowed and stopped::
+
+    Total          1428054        271729           19.03%             4 /  3 / 1101
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report puts 1,089 overflowing tiles at x 2,000 to 2,400 um and y 1,000 to 1,600 um, the channel's mouth at the column's east edge. Diagnosis: without the rows east of the banks and under the trunks over them, which release 1.0's logic had spread into, the band was too narrow for its cells at the placer's density of 0.55, and the placer spilled them into the channel.
+
+Run B, logic band at 32%, 2,988.80 x 2,744.28 um. No sequential cell in the west strip, clock skew 0.329 ns, 246 hold buffers after the tree. Global routing still left 9 overflows, all at x 2,361 to 2,376 um and y 1,353 to 1,404 um, on nets of ``u_merge.queue_entry[1][*]`` and ``arrive_*`` that the placer had put in the channel's east part, with a clock net through tiles of no capacity::
+
+    Total          1617614        210413           13.01%             2 /  1 /  9
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Run C, as run B with rows in the channel only over the west 1,200 um of the column, kept for the repeaters of the pixel controls that cross it. Global routing has no overflow; the worst setup at its end is the pixel valid path from ``pix0_valid`` through the four-lane valid gate in the west strip to ``u_clock_reset.pix_enable`` in the south east::
+
+    clock tree: slow clk_pix latency 4.129 to 4.356 ns, mean 4.303 ns, skew 0.226 ns over 2194 registers
+    clock tree: fast clk_cfg latency 1.870 to 1.890 ns, mean 1.885 ns, skew 0.020 ns over 360 registers
+    [INFO RSZ-0032] Inserted 147 hold buffers.
+    Total          1617614        206247           12.75%             0 /  0 /  0
+    global route: slow setup -0.095 ns (tns -0.135), hold 0.028 ns (tns 0.000)
+    global route: fast setup 1.923 ns (tns 0.000), hold -0.030 ns (tns -0.063)
+    global route: fast hold clk_pix to clk_cfg 0.078 ns at u_regfile.commit_taken_seen$_DFF_PN0_/D
+    global route: fast hold clk_cfg to clk_pix 0.137 ns at u_merge.drop_count[63]$_DFFE_PN0P_/D
+    global route: slow setup to scan_out[2] 1.700 ns
+
+Judgment: no overflow, setup within 0.1 ns of met on two endpoints of one path that the post-route repair reaches, hold in both clock directions above 0.04 ns, and the lane 0 scan output, which runs along the east region, at +1.700 ns against its budget. Detailed routing was started on this run.

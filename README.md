@@ -17,6 +17,15 @@ Release 1.0 is the design of commit 61994d5, laid out and signed off by one `mak
 
 The recording runs left `runs/signoff.csv` unchanged, and the views listings name commit 61994d5 with a clean checkout. The layouts equal, byte for byte in DEF and netlist and without difference in GDS, those of a first `make signoff` of commit 8a206d7 on the same RTL, which ended with three failed steps in the sign-off set-up (supply sources 1.44 um off the taps, two crossing entries missing, and the release run stopped after them); the Makefile and the configuration were fixed before this run.
 
+## Release 1.1 (in progress)
+
+Release 1.1 lays the top out again on an outline derived from the power that release 1.0 measured, with the partition `hzd_lane` exactly as released (architecture plan, section "Release 1.1: the top's outline from measured power"; review findings DR-19 to DR-21). Release 1.0 stays buildable: `make signoff` at commit 61994d5 rebuilds it, and the targets table below keeps its figures until the release run of 1.1. The top is being laid out again; the runs so far are recorded in `runs/top_outline.rst`:
+
+- The drop map of release 1.0 was read from its sign-off's ir files (`scripts/drop_map.py`): the lane trunks carry 2.70 of VDD_LANE's 4.48 mV and VDD_AON's worst point was 7.84 mV along a Metal1 rail east of the lower record bank (DR-21, 0.65% of the 0.73%).
+- The trunks are derived again to at most 0.85% a rail (specification, section Trunk widths): 75 um for each lane trunk and the west VSS trunk, 50 um for VDD_AON and 110 um for the east VSS, both over the record banks (DR-20), with no row east of the banks (DR-21).
+- The post-route repair repairs hold to 0.06 ns and gives the clk_pix to clk_cfg endpoints delay cells up to 0.10 ns, the clock trees keeping their lag (DR-19).
+- The top's sign-off configuration has a goal of at most 9,000,000 um2 on `die_area_um2`; the new outline is 2,988.80 x 2,744.28 um (8.20 mm2), routed globally with no overflow.
+
 ## Targets
 
 Every figure comes from the release run, on the RTL of commit d6fcdfa (the freeze at b427cec with the DR-13 fix), unless its source says otherwise.
@@ -26,7 +35,7 @@ Every figure comes from the release run, on the RTL of commit d6fcdfa (the freez
 | Throughput, workload run | at least 450 Mpixel/s | 450.03 Mpixel/s | bench, `+test=workload` |
 | Latency, uncontended | at most 1,048 cycles | 1,046 cycles | bench, `+test=latency` |
 | Coverage, lines and branches | 90% | lane 100% and 98.63%, top 99.74% and 98.29%; at a release, the main bench alone, lane 98.97% and 97.26%, top 99.5% and 98.0% | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19, with the extra bench; at a release lane 29 and 19, top 28 and 17; 1 survivor at each level listed | sign-off, `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19, with the extra bench; at a release lane 29 and 19, top 28 and 17; 1 survivor at each level listed | sign-off, `tb/pending` |
 | Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | sign-off |
 | Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,113 | sign-off |
 | Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release.rst` |
@@ -43,9 +52,9 @@ Every figure comes from the release run, on the RTL of commit d6fcdfa (the freez
 
 ## Status
 
-Closed: specification, interface manual, integration notes and review table (DR-1 to DR-18); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input.
+Closed: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input.
 
-Open items stand in `signoff/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path, which the last post-route repair round did not reach. The static drop on VDD_AON rose from 0.53% to 0.73% with the DR-13 fix, and its cause was not examined. The LVS netlist of `make views` was not run through LVS. A stricter copy of the kit's antenna deck marks two gates inside the SRAM of line buffer 0 of each lane at ratios of 205.6 and 219.8 against 200 in the release GDS, which sign-off's antenna check passes. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
+Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path, which the last post-route repair round did not reach. The static drop on VDD_AON rose from 0.53% to 0.73% with the DR-13 fix, and its cause was not examined. The LVS netlist of `make views` was not run through LVS. A stricter copy of the kit's antenna deck marks two gates inside the SRAM of line buffer 0 of each lane at ratios of 205.6 and 219.8 against 200 in the release GDS, which sign-off's antenna check passes. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
 
 ## Use
 
@@ -80,10 +89,10 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 | `doc/` | specification, interface manual, design review table |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | Python reference model and case generator |
-| `tb/`, `tests/cases/` | the top-level bench and its generated cases |
+| `tb/`, `tests/cases/` | the top-level bench, held in the lock with the pending list `tb/pending`, and its generated cases |
 | `tests/checks/` | benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | run table, run records and pictures |
