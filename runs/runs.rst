@@ -150,6 +150,33 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - layouts equal to the run at 8a206d7
      - release
+   * - release 1.1 top, run A: trunks from measured power, logic band at 45%
+     - global route, failed
+     - -0.035 ns (clock tree)
+     - -0.035 ns
+     - +0.032 ns (clock tree)
+     - 1,101 (GRT-0116)
+     -
+     - die 2,888.00 x 2,744.28 um
+     - top_outline
+   * - release 1.1 top, run B: logic band at 32%
+     - global route, failed
+     - +0.045 ns (clock tree)
+     - 0
+     - +0.040 ns (clock tree)
+     - 9 (GRT-0116)
+     -
+     - die 2,988.80 x 2,744.28 um
+     - top_outline
+   * - release 1.1 top, run C1: channel rows over the west of the column only
+     - GDS, sign-off failed slew at five record SRAM pins and the record check
+     - +0.114 ns (sign-off)
+     - 0
+     - +0.060 ns (sign-off)
+     - 0
+     - 0, LVS clean
+     - die 2,988.80 x 2,744.28 um (8.202 mm2), 77.6%
+     - top_outline
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

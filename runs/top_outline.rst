@@ -6,7 +6,7 @@ Release 1.1 lays the top out again on an outline derived from the power that rel
 Drop map of release 1.0
 -----------------------
 
-Read from the files that sign-off's ir check wrote in release 1.0's release run (commit 61994d5, ``build/signoff/release_top/ir``), by ``scripts/drop_map.py``, which splits each rail's worst drop into the part along each TopMetal1 trunk (current x length over the trunk's summed strap width, with the currents of the sign-off's current file and the LEF's 0.021 ohm per square), the local Metal1 rail (the worst point against the best point of its row) and the rest, in the edge straps, the TopMetal2 straps across the partitions and the via arrays::
+Read from the files that sign-off's ir check wrote in release 1.0's release run (commit 61994d5, ``build/signoff/release_top/ir``), by ``scripts/drop_map.py``, which splits each rail's worst drop into the part along each TopMetal1 trunk (current x length over the trunk's summed strap width, with the currents of the sign-off's current file and the LEF's 0.021 ohm per square), the local Metal1 rail (the worst point against the best point of its row) and the rest, in the edge straps, the TopMetal2 straps across the partitions and the via arrays, after the trunk nearest the worst point. A missing file or an unparsed line stops it (seen on a missing folder and on a voltage line with a letter for a coordinate)::
 
     python3 scripts/drop_map.py --ir <release 1.0 ir folder> \
       --trunk VDD_LANE:40:270:175 --trunk VDD_LANE:3090:3320:175 --trunk VSS:280:480:175 \
@@ -16,16 +16,16 @@ Read from the files that sign-off's ir check wrote in release 1.0's release run 
     VDD_LANE: worst 4.48 mV (0.373%) at u_lane1 (1567.86, 1718.01)
       trunk x 40 to 270, 175 um: 2.70 mV from the edge strap at y 2713 (22479 mA um)
       trunk x 3090 to 3320, 175 um: 2.16 mV from the edge strap at y 2713 (18041 mA um)
-      rest (edge straps, straps across, vias): 1.78 mV after the trunk with the larger share
+      rest (edge straps, straps across, vias): 1.78 mV after the trunk nearest the worst point (x 40 to 270)
     VDD_AON: worst 8.81 mV (0.734%) at FILLER_292_6469 (3117.12, 1118.88)
       local rail: 7.84 mV, from the row's best point FILLER_293_7932 (3817.68, 1118.88) at 0.97 mV
       trunk x 3530 to 3660, 110 um: 0.95 mV from the edge strap at y 71 (4976 mA um)
-      rest (edge straps, straps across, vias): 0.02 mV after the trunk with the larger share
+      rest (edge straps, straps across, vias): 0.02 mV after the trunk nearest the worst point (x 3530 to 3660)
     VSS: worst 3.85 mV (0.321%) at u_lane2 (1530.06, 1026.27)
       trunk x 280 to 480, 175 um: 2.61 mV from the edge strap at y 46 (21727 mA um)
       trunk x 3330 to 3530, 175 um: 1.38 mV from the edge strap at y 46 (11466 mA um)
       trunk x 3660 to 3800, 110 um: 1.25 mV from the edge strap at y 46 (6551 mA um)
-      rest (edge straps, straps across, vias): 1.24 mV after the trunk with the larger share
+      rest (edge straps, straps across, vias): 1.24 mV after the trunk nearest the worst point (x 280 to 480)
 
 The split is an estimate: the trunk part takes the currents of the solver's own resistors but the strap widths of the drawn grid, and the rest is what is left. The partitions' supply pins are single points in the voltage file, so VDD_LANE and VSS have no local rail at their worst points.
 
@@ -81,3 +81,23 @@ Run C, as run B with rows in the channel only over the west 1,200 um of the colu
     global route: slow setup to scan_out[2] 1.700 ns
 
 Judgment: no overflow, setup within 0.1 ns of met on two endpoints of one path that the post-route repair reaches, hold in both clock directions above 0.04 ns, and the lane 0 scan output, which runs along the east region, at +1.700 ns against its budget. Detailed routing was started on this run.
+
+Run C, routed (C1). Detailed routing ended with no violation (``[INFO DRT-0199]   Number of violations = 0.``, 21 minutes). The first post-route round found hold down to -0.174 ns at the fast corner on the extracted routes, repaired it to 0.06 ns and gave 37 clk_pix to clk_cfg endpoints a delay cell; the second round started at +0.024 ns and repaired five endpoints. The final stage on its own extraction::
+
+    final: slow setup 0.114 ns (tns 0.000), hold 0.206 ns (tns 0.000)
+    final: fast setup 3.171 ns (tns 0.000), hold 0.060 ns (tns 0.000)
+    final: slow clk_pix latency 4.057 to 4.280 ns, mean 4.119 ns, skew 0.223 ns over 2194 registers
+    final: fast clk_cfg latency 1.834 to 1.874 ns, mean 1.843 ns, skew 0.039 ns over 360 registers
+    final: fast hold clk_pix to clk_cfg 0.104 ns at u_regfile.cfg_rdata[9]$_DFFE_PN0P_/D
+    final: fast hold clk_cfg to clk_pix 0.127 ns at u_power_ctrl.lane_running[0]$_DFF_PN0_/D
+
+``signoff run signoff/hzd_top.toml`` (not recording, 29 checks passed) failed two checks::
+
+    FAIL  electrical   33 of 37 items passed, 713 s
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_record_buffer.bank[1].u_sram.u_macro/A_DIN[42] 0.6372 ns (at most 0.5952), u_record_buffer.bank[0].u_sram.u_macro/A_DIN[43] 0.6115 ns (at most 0.5952)
+    FAIL  record       13 of 17 items passed, 0 s
+            fail die_area_um2: 8.2021e+06, recorded as 1.0505e+07 (within 2.1e+05)
+
+The record check holds a run to release 1.0's recorded figures, which the new outline changes by design; the release run's ``--record`` renews them. The slew failure is the post-route repair's: the second round's log lists the five record SRAM data pins over their 0.5952 ns limit at its start, and ``repair_design`` then judged the routed nets on wire load models (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``) and left them. Their drivers are ``sg13g2_buf_2`` repeaters at mid-height, about 400 um from the pins. The fix is a step in the post-route repair, ahead of its hold repair: each pin that the extracted wires still put over its slew limit gets the buffer that drives its net one size up. Run on the second round's input, it sized up the five drivers and a repeater at the partitions' antenna diodes, after which ``report_check_types -max_slew -violators`` listed nothing.
+
+The rest of C1's sign-off: grid with every supply pin of the record banks and partitions connected, ir 0.435% on VDD_LANE at ``u_lane1``, 0.200% on VDD_AON at ``ANTENNA_12`` (2406, 1496.88), 0.429% on VSS at ``u_clamp1.gate[8].u_and`` (2388.34, 1402.61), DRC and LVS clean, goals passed with the die at 8,202,104 um2. The worst VDD_AON and VSS points are now beside the clamps, at the west end of rows under the east VDD_LANE trunk, fed along their Metal1 rails from the straps east of it.

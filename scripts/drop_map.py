@@ -11,8 +11,8 @@ For each rail it prints the worst point, and splits its drop into
     the sum of current x length over the trunk's summed strap width times TopMetal1's sheet
     resistance, with the currents read from the current file,
   - the rest: the edge straps, the TopMetal2 straps across the partitions and the via arrays,
-    taken as the worst drop less the two parts above (less the larger trunk's share, since the
-    trunks feed the point in parallel).
+    taken as the worst drop less the local rail and the share of the trunk nearest the worst point
+    in x (the trunks feed the point in parallel, so this is one path's split, not a sum).
 A missing file, an empty one or a line that does not parse stops it with an error.
 
     drop_map.py --ir DIR --volts 1.2 --trunk VDD_LANE:50:260:175 ... --edge VDD_LANE:21.34:2712.94 ...
@@ -126,5 +126,8 @@ for net in ("VDD_LANE", "VDD_AON", "VSS"):
         print(f"  trunk x {x0:.0f} to {x1:.0f}, {width:.0f} um: {mv:.2f} mV from the edge strap at y {edge:.0f} "
               f"({amp_um * 1000:.0f} mA um)")
     if trunk_mv:
-        rest = worst_mv - local_mv - max(trunk_mv)
-        print(f"  rest (edge straps, straps across, vias): {rest:.2f} mV after the trunk with the larger share")
+        spans = trunks[net]
+        nearest = min(range(len(spans)), key=lambda k: abs(wx - (spans[k][0] + spans[k][1]) / 2))
+        rest = worst_mv - local_mv - trunk_mv[nearest]
+        print(f"  rest (edge straps, straps across, vias): {rest:.2f} mV after the trunk nearest the worst point "
+              f"(x {spans[nearest][0]:.0f} to {spans[nearest][1]:.0f})")

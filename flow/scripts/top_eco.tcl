@@ -36,6 +36,34 @@ close $file
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# repair_design judges the routed nets on wire load models (EST-0027), so it passed five record
+# sram data pins whose extracted slew was over their 0.5952 ns limit at the slow corner; each pin
+# that the extracted wires still put over its limit gets the buffer that drives its net one size up,
+# ahead of the hold repair, which then sees the faster edge
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slews [sta::redirect_string_end]
+set resized {}
+foreach line [split $slews \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set output [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+  if {$output eq "NULL"} {
+    puts "post-route repair: slew at $name, driven by a port, left as it is"
+    continue
+  }
+  set driver [$output getInst]
+  if {[$driver getName] in $resized} continue
+  lappend resized [$driver getName]
+  set index [lsearch $sizes [[$driver getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    puts "post-route repair: slew at $name, driver [$driver getName] is [[$driver getMaster] getName], left as it is"
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  puts "post-route repair: slew at $name, driver [$driver getName] now [lindex $sizes [expr {$index + 1}]]"
+}
+
 # setup and hold on the extracted layout, hold with scan enable free as before
 # pin swaps and removals would leave wires on the wrong pins
 # hold is repaired to 0.06 ns, since the reroute and the final extraction moved release 1.0's
