@@ -106,14 +106,14 @@ Each row is a fault shown by working a concrete case through the design, with it
      - At the fast corner the top's hold slack was +0.002 ns from ``u_record_buffer.level[8]`` (clk_pix) to ``u_regfile.cfg_rdata[24]`` (clk_cfg). The clk_cfg registers trail the top's clk_pix registers, and that lag holds the clk_cfg to clk_pix paths, from the master table and ``LANE_CTRL`` into the copy engine and the power controller, at +0.128 ns; balanced to one target, those would fail hold by about 0.16 ns in every mode.
      - serious
      - The trees keep their lag. The post-route repair gives every clk_pix to clk_cfg endpoint below 0.10 ns a delay cell on its load pin (1.9 ns of setup slack there at the slow corner), and repairs every other hold endpoint to 0.06 ns, so that 0.04 ns remains after the reroute and the final extraction. Both directions are reported at every stage after global routing.
-     - sign-off and flat timing, hold at the fast corner in every mode, both directions in the top's final stage report
+     - sign-off and flat timing, hold at the fast corner in every mode, both directions in the top's final stage report and the clock measurement; in the release run of 1.1, sign-off hold +0.060 ns and flat hold +0.049 ns at the fast corner in every mode, clk_pix to clk_cfg +0.104 ns and clk_cfg to clk_pix +0.127 ns
    * - DR-20
      - A VDD_AON or VSS trunk over the top's logic drops a via stack to every Metal1 rail and closes Metal2 to Metal5 to north-to-south signals, which left about 65 um of a 247 um logic band for about 125 nets between lane 0 and the merge; with VSS over a record bank's pin band, 64 of the bank's 68 VDD! straps got no via.
      - serious
      - VDD_LANE, which joins no Metal1 rail of the top, lies over the logic beside the clamps with the clock spine under it; VDD_AON lies over each bank's pin band and the first of its VDDARRAY! straps, and VSS over the rest of the banks.
-     - global route overflow and congestion report of the new top (run record of the top outline); sign-off grid and ir
+     - global route overflow and congestion report of the new top (run record of the top outline, runs A to C); sign-off grid and ir, which in the release run of 1.1 find every supply pin of the record SRAMs connected and drops of 0.435%, 0.200% and 0.429% on VDD_LANE, VDD_AON and VSS
    * - DR-21
      - Release 1.0's worst VDD_AON point lay in rows east of the lower record bank, whose Metal1 rail reached TopMetal1 only at the VDD_AON trunk about 420 um away; the sign-off's own voltages put 7.8 mV (0.65%) of the 8.8 mV (0.73%) on that rail, more than the 0.56% first estimated.
      - moderate
      - No standard cell row lies between a record bank and the east edge: the floorplan removes every row east of the banks' halo.
-     - the drop map of release 1.0 (run record of the top outline); sign-off ir on the new top with its worst point named
+     - the drop map of release 1.0 (run record of the top outline); sign-off ir on the new top with its worst point named, which in the release run of 1.1 puts VDD_AON's worst point, 0.200%, at (2,398.80, 1,496.88) um beside the clamps, with 1.22 mV of it on the local rail

@@ -3,12 +3,12 @@ Hazebrouck-D2D integration
 
 ``hzd_top`` is placed in the chip as one hard block in IHP SG13G2. It holds the four lane partitions ``hzd_lane`` on the switched supply VDD_LANE and the register file, merge, record buffer, memory BIST controller and TAP on VDD_AON, and it runs at 115.2 MHz. Port and register behaviour is defined in the interface manual and the design in the specification. Each figure measured on the layout names the run that made it, and the runs are listed under Runs.
 
-These notes describe release 1.0 (commit 61994d5). Release 1.1 lays the top out again on a narrower outline with new supply trunks and taps; its outline, tap coordinates and clock figures replace those below from its release run.
+These notes describe release 1.1 (commit ac87d3c), whose top is laid out on a narrower outline than release 1.0's (commit 61994d5), with new supply trunks and taps; the partition, the ports, their sides and the constraints are those of release 1.0. Figures marked (release run) come from the release run of 1.1, and figures of release 1.0 are named as such.
 
 Outline and pins
 ----------------
 
-The block is 3,828.00 x 2,744.28 um with its origin at the lower left corner (release run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
+The block is 2,988.80 x 2,744.28 um (8.202 mm2, against 3,828.00 x 2,744.28 um in release 1.0) with its origin at the lower left corner (release run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
 
 .. list-table::
    :header-rows: 1
@@ -45,18 +45,18 @@ Each rail enters at six taps on TopMetal2, three on the south edge strap and thr
      - North taps (x, y) um
    * - VDD_LANE
      - TopMetal2
-     - (157.98, 21.34), (3,158.91, 21.34), (3,261.41, 21.34)
-     - (106.73, 2,712.94), (209.23, 2,712.94), (3,210.16, 2,712.94)
+     - (97.98, 21.34), (2,420.13, 21.34), (2,462.63, 21.34)
+     - (76.73, 2,712.94), (119.23, 2,712.94), (2,441.38, 2,712.94)
    * - VDD_AON
      - TopMetal2
-     - (3,549.33, 71.34), (3,592.66, 71.34), (3,635.99, 71.34)
-     - (3,549.33, 2,662.94), (3,592.66, 2,662.94), (3,635.99, 2,662.94)
+     - (2,766.29, 71.34), (2,784.62, 71.34), (2,802.95, 71.34)
+     - (2,766.29, 2,662.94), (2,784.62, 2,662.94), (2,802.95, 2,662.94)
    * - VSS
      - TopMetal2
-     - (367.98, 46.34), (3,420.16, 46.34), (3,727.66, 46.34)
-     - (367.98, 2,687.94), (3,420.16, 2,687.94), (3,727.66, 2,687.94)
+     - (187.98, 46.34), (2,849.62, 46.34), (2,914.62, 46.34)
+     - (166.73, 2,687.94), (209.23, 2,687.94), (2,882.12, 2,687.94)
 
-VDD_LANE has a trunk in the west strip and one in the east strip, each fed by three taps, two on one edge and one on the other. VSS has one trunk in the west strip and two in the east strip, each fed by one tap on each edge. VDD_AON has one trunk in the east strip with all six taps over it.
+VDD_LANE has a trunk in the west strip and one over the logic beside the clamps, each 75 um wide and fed by three taps, two on one edge and one on the other. VSS has a 75 um trunk in the west strip and a 110 um trunk over the record SRAMs, each fed the same way. VDD_AON has one 50 um trunk over the record SRAMs' pin band, with all six taps over it.
 
 The top routes signals on Metal2 to TopMetal1 and carries its supply grid on TopMetal2 and TopMetal1, with Metal5 straps and Metal1 rails below. The partitions route signals on Metal2 to Metal5 and carry their own grid on Metal5 and TopMetal1. The abstract obstructs Metal1 to TopMetal2 over the whole outline but for a band of 10.71 um along the north edge, so the block leaves no layer free for the chip's wires, and chip signals and supplies reach it only at its pins and taps.
 
@@ -81,7 +81,7 @@ VDD_LANE feeds the four partitions and VDD_AON feeds the rest of the block. Both
      - off
      - 0 V
 
-At the workload of the sign-off, at the typical corner, the block takes 198.1 mW. The four partitions take 178.1 mW of it on VDD_LANE, at the 44.5 mW of the partition's own sign-off each, and the remaining 20.0 mW is on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.37% on VDD_LANE, 0.73% on VDD_AON and 0.32% on VSS, and inside each partition a further 0.06% (release run).
+At the workload of the sign-off, at the typical corner, the block takes 196.8 mW. The four partitions take 178.2 mW of it on VDD_LANE, at the 44.54 mW of the partition's own sign-off each, and the remaining 18.7 mW is on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.435% on VDD_LANE (at ``u_lane1``), 0.200% on VDD_AON and 0.429% on VSS (both at the west end of rows beside the clamps, under the east VDD_LANE trunk), and inside each partition a further 0.06% (release run). Release 1.0 dropped 0.37%, 0.73% and 0.32% on a wider outline.
 
 The power intent is in ``upf/hzd_top.upf`` and ``upf/hzd_lane.upf`` (UPF 2.1). The top's file creates the supply ports VDD_AON, VDD_LANE and VSS, the domain ``PD_AON`` for the block and ``PD_LANE`` for ``u_lane0`` to ``u_lane3``, the two power states above and one isolation strategy for each lane. The chip's UPF loads it with ``load_upf`` in the scope of the block's instance and connects the three supply ports to its own nets. The partition's file describes one ``hzd_lane`` alone, with its supply ports VDD and VSS and the states ``ON`` and ``OFF``, and is loaded in the scope of each ``u_laneN`` by a flow that descends into the partitions. No tool of the project's flow or sign-off reads the UPF. The isolation that it states is checked by the four-state isolation simulation on the final netlist (release run).
 
@@ -169,18 +169,18 @@ The constraints define clk_pix and clk_cfg at their own ports with rising edges 
      - Hold, fast
    * - clk_pix
      - clk_cfg
-     - 1.920 ns
-     - 0.283 ns
-     - 3.815 ns
-     - 0.002 ns
+     - 2.031 ns
+     - 0.582 ns
+     - 3.720 ns
+     - 0.104 ns
    * - clk_cfg
      - clk_pix
-     - 3.833 ns
-     - 0.523 ns
-     - 4.710 ns
-     - 0.128 ns
+     - 4.162 ns
+     - 0.465 ns
+     - 4.858 ns
+     - 0.127 ns
 
-Both rows are the clock measurement's (``make clock-insertion``), which takes setup and hold from the capture clock's path group. Flat timing, which reads the partitions' netlists in place of their views, finds the same hold slack. The hold slack of 0.002 ns from ``u_record_buffer.level[8]`` to ``u_regfile.cfg_rdata[24]`` at the fast corner, which sign-off also finds, leaves no room for a clk_cfg edge that trails clk_pix by more than the uncertainty. The recovery and removal slack of the registers that ``rst_cfg_n`` clears, timed from clk_pix, is 5.227 and 0.780 ns at the slow corner and 7.099 and 0.332 ns at the fast corner.
+Both rows are the clock measurement's (``make clock-insertion``), which takes setup and hold from the capture clock's path group. The clk_cfg tree trails the top's clk_pix registers by about 0.19 ns at the fast corner (design review DR-19), and the post-route repair gives the clk_pix to clk_cfg endpoints delay cells, so that the hold slack of 0.104 ns, at ``u_regfile.cfg_rdata[9]`` in the top's final stage report, allows a clk_cfg edge to trail clk_pix by that much beyond the uncertainty, and the 0.127 ns of the reverse direction, at ``u_power_ctrl.lane_running[0]``, allows it to lead by that much. Release 1.0 had 0.002 and 0.128 ns. The top's worst hold slack in sign-off, 0.060 ns at the fast corner in every mode, is on clk_pix paths. The recovery and removal slack of the registers that ``rst_cfg_n`` clears, timed from clk_pix, is 5.367 and 0.657 ns at the slow corner and 7.163 and 0.276 ns at the fast corner.
 
 tck is asynchronous to both. The BIST start and the BIST status cross between tck and clk_pix through synchronisers, and each crossing is bounded to one clk_pix period.
 
@@ -201,66 +201,66 @@ The clock insertion delay of each level is the latency from its clock port to th
      - clk_pix
      - slow
      - 2,194
-     - 3.465 ns
-     - 4.031 ns
-     - 3.641 ns
-     - 0.566 ns
+     - 3.863 ns
+     - 4.081 ns
+     - 3.921 ns
+     - 0.217 ns
    * - ``hzd_top``
      - clk_pix
      - fast
      - 2,194
-     - 1.380 ns
-     - 1.739 ns
-     - 1.453 ns
-     - 0.359 ns
-   * - ``hzd_top``
-     - clk_cfg
-     - slow
-     - 360
-     - 4.159 ns
-     - 4.219 ns
-     - 4.200 ns
-     - 0.061 ns
-   * - ``hzd_top``
-     - clk_cfg
-     - fast
-     - 360
+     - 1.544 ns
      - 1.746 ns
-     - 1.773 ns
-     - 1.754 ns
-     - 0.027 ns
+     - 1.568 ns
+     - 0.202 ns
+   * - ``hzd_top``
+     - clk_cfg
+     - slow
+     - 360
+     - 4.164 ns
+     - 4.216 ns
+     - 4.200 ns
+     - 0.052 ns
+   * - ``hzd_top``
+     - clk_cfg
+     - fast
+     - 360
+     - 1.747 ns
+     - 1.784 ns
+     - 1.755 ns
+     - 0.037 ns
    * - ``hzd_top``
      - tck
      - slow
      - 66
-     - 0.747 ns
-     - 0.856 ns
-     - 0.825 ns
-     - 0.110 ns
+     - 0.739 ns
+     - 0.803 ns
+     - 0.787 ns
+     - 0.064 ns
    * - ``hzd_top``
      - tck
      - fast
      - 66
-     - 0.312 ns
-     - 0.354 ns
-     - 0.342 ns
-     - 0.043 ns
-   * - ``hzd_top``, partition clock pins
-     - clk_pix
-     - slow
-     - 4 pins
-     - 1.112 ns
-     - 1.297 ns
-     - 1.210 ns
-     - 0.185 ns
-   * - ``hzd_top``, partition clock pins
-     - clk_pix
-     - fast
-     - 4 pins
-     - 0.512 ns
-     - 0.539 ns
-     - 0.525 ns
+     - 0.308 ns
+     - 0.334 ns
+     - 0.327 ns
      - 0.026 ns
+   * - ``hzd_top``, partition clock pins
+     - clk_pix
+     - slow
+     - 4 pins
+     - 1.156 ns
+     - 1.274 ns
+     - 1.226 ns
+     - 0.118 ns
+   * - ``hzd_top``, partition clock pins
+     - clk_pix
+     - fast
+     - 4 pins
+     - 0.529 ns
+     - 0.561 ns
+     - 0.542 ns
+     - 0.032 ns
    * - ``hzd_lane``
      - clk_pix
      - slow
@@ -278,7 +278,7 @@ The clock insertion delay of each level is the latency from its clock port to th
      - 1.006 ns
      - 0.259 ns
 
-Each port budget is the time that the chip may use outside the block. It counts from the clock edge as it reaches the block's register nearest the mean arrival above, at every corner, and not from the edge at the clock port. At the slow corner an input of ``pixN_*`` may therefore arrive up to 3.9 ns after the edge reaches that register, about 7.5 ns after the edge at the ``clk_pix`` pin, and the chip's register that launches it is best clocked at about that mean. The Liberty views carry the block's side of each port path with the clock latency from the port, so the chip's timing on them checks the real boundary. The registers on port paths lie within 0.314 ns of the mean at the top and within 0.286 ns inside the partition (release run).
+Each port budget is the time that the chip may use outside the block. It counts from the clock edge as it reaches the block's register nearest the mean arrival above, at every corner, and not from the edge at the clock port. At the slow corner an input of ``pixN_*`` may therefore arrive up to 3.9 ns after the edge reaches that register, about 7.8 ns after the edge at the ``clk_pix`` pin, and the chip's register that launches it is best clocked at about that mean. The Liberty views carry the block's side of each port path with the clock latency from the port, so the chip's timing on them checks the real boundary. The registers on port paths lie within 0.141 ns of the mean at the top and within 0.286 ns inside the partition (release run).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -453,7 +453,7 @@ Views
      - For the partition, the top's sign-off, which holds it to the partition's layout. For the top, nothing.
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - timing model from the extracted layout, one session for each corner, without the driving cells and derates of the constraints, with the clock tree latency from the port
-     - For the partition, the top's sign-off timing, and flat timing, which agrees with it within 1 ps on the top's own worst paths and finds the worst path from a partition, to ``scan_out[2]``, 0.073 ns better than the view at the slow corner (release run). For the top, nothing.
+     - For the partition, the top's sign-off timing, and flat timing, which reads the partitions' netlists in their place and agrees with sign-off on the top's own worst path, +0.150 ns at the slow corner (release run). For the top, nothing.
    * - ``NAME.v``
      - final netlist without fill cells and antenna diodes, for simulation
      - the own simulations and flat timing ran on the same netlist with its antenna diodes (release run)
@@ -492,7 +492,7 @@ The following rest on an estimate or on the typical corner alone:
 - The slow and fast parasitics scale one extraction with the kit's nominal rules, since the flow's rules are nominal only.
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the kit's nearest.
 - Power and static drop are given at the typical corner only, from activity without cell delays, so glitch power is left out, and the top counts each partition with the 44.5 mW of the partition's own sign-off in the release run. The Liberty views carry no power.
-- The supply trunks keep the widths sized for an estimated 80 mW a lane, and carry about 55% of that current at the measured 44.5 mW.
+- The supply trunks are sized from release 1.0's measured power and drop at the typical corner (specification, section Trunk widths); no other corner's power was measured.
 
 The constraints source the sign-off's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which finds the register nearest the mean arrival, so timing that reads them needs that file.
 
@@ -503,7 +503,7 @@ The pending list (``tb/pending``) holds every open item with its reason. These a
 
 - The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the release run).
 - Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. Each level keeps one survivor, the latch condition of ``first_line`` in the lane control, which changes the results only on lines shorter than about 14 columns, and the interface forbids such lines. The extra bench, which reaches inside the design, catches every other mutant, but it does not count at a release. At the release sign-off of each level, which runs the design's own bench alone, the lane catches 29 of 30 and 19 of 20 and the top 28 of 30 and 17 of 20. Each kept survivor and its reason are in the pending list.
-- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marks two gates in the GDS of the release run over the ratio of 200 on cumulative metal area: 219.8 at (390.89, 482.9) um and 205.6 at (364.37, 474.5) um in the partition's own coordinates, so in each of the four lanes. Both lie inside the SRAM of line buffer 0, about 52 um above its pin row, and the pin that drives each was not traced. Sign-off's antenna check passes at both levels; the kit's own antenna deck was not run. The run record Top to GDS and sign-off placed the same two points in the top's west strip, where the deck reports them in the partition's cell; the third gate that it lists, at 200.1 in the GDS of the top's second pass, is not marked in the release run's GDS (Release run, section Strict antenna deck).
+- A stricter copy of the kit's antenna deck, with diodes not counted as protection, marks four gates on the top's own nets in the GDS of the release run over the ratio of 200 on cumulative metal area: 501.5 (462.4 on Metal4) at (2,365.5, 742.3) um inside ``u_lane2`` beside its ``tbl_data[3]`` pin, 236.9 and 219.9 inside the upper record SRAM at (2,800.2, 1,785.7) and (2,800.2, 1,808.6) um, and 206.1 inside the lower one at (2,762.4, 847.2) um. It also marks the two gates inside the SRAM of line buffer 0 of every lane that release 1.0's GDS showed, 219.8 at (390.89, 482.9) um and 205.6 at (364.37, 474.5) um in the partition's own coordinates. Sign-off's antenna check passes at both levels; the kit's own antenna deck was not run. The pins that drive the gates were not traced, and no repair was made, since it would change the signed-off layout (Release run of 1.1, section Strict antenna deck; pending item ``hzd_top.strict_antenna``).
 
 Runs
 ----
@@ -515,6 +515,9 @@ Runs
      - Run
      - Record
    * - release run
+     - ``make signoff`` at commit ac87d3c (release 1.1) in a clean clone into an empty build folder, started 11:53 UTC, with no step by hand, the partition at six threads and the top at eight. It takes both levels to GDS and views, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks, the clock measurement, flat timing and idle power.
+     - Release run of 1.1
+   * - release 1.0 run
      - ``make signoff`` at commit 61994d5 in a clean clone into an empty build folder, started 23:48 UTC, with no step by hand. It takes both levels to GDS and views in ``build/hzd_lane`` and ``build/hzd_top``, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks on the final netlists, the clock measurement of ``scripts/clock_insertion.sh``, flat timing and idle power. Every step passed, and both levels gave SIGNOFF PASS in both runs. Its layouts equal those of the first release run at commit 8a206d7, on the same RTL.
      - Release run
 

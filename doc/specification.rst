@@ -392,3 +392,5 @@ The part along a trunk scales with 1/W, and the rest does not. Each rail is desi
 VDD_AON's worst point was a Metal1 rail east of the lower record bank, 7.84 mV of the 8.81 mV, which the rows' removal takes away (DR-21). Its trunk drops 0.95 mV at 110 um; over the SRAMs' pin band it is drawn at 50 um, three straps of 16.7 um covering the band and the first VDDARRAY! straps, for about 2.1 mV along it. The east VSS trunk lies over the rest of the SRAMs at 110 um, five straps of 22 um; it carries less than the west one, whose 2.61 mV at 175 um was the larger share.
 
 TopMetal1 wider than 30 um needs slits (SG13G2 layout rules, rule Slt.c.TM1), so every strap is at most 25 um wide with 5 um between straps. The LEF's DC current density for TopMetal1, 15 mA per um of width, asks about 2.3 um for the 35 mA measured at the end of a lane trunk and does not limit the width.
+
+The release run of 1.1 measured 5.22 mV (0.435%) on VDD_LANE at ``u_lane1``, 2.40 mV (0.200%) on VDD_AON and 5.15 mV (0.429%) on VSS, below the expected figures: the split kept release 1.0's currents, but the east lane trunk now stands beside the partitions, so the two lane trunks carry about equal shares, and the west one 14,948 mA um of current times length against 22,479 in release 1.0 (run record of the top outline, section Release run).

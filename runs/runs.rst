@@ -177,6 +177,24 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - die 2,988.80 x 2,744.28 um (8.202 mm2), 77.6%
      - top_outline
+   * - release run of 1.1, ``make signoff`` of ac87d3c from a clean clone, both levels
+     - GDS and views, SIGNOFF PASS with ``--record`` and ``--release`` at both levels, every own check passed
+     - +0.150 ns (sign-off)
+     - 0
+     - +0.060 ns (sign-off, every mode); clk_pix to clk_cfg +0.104 ns, back +0.127 ns
+     - 0
+     - 0, LVS clean
+     - die 2,988.80 x 2,744.28 um (8.202 mm2), 77.6%; drops 0.435%, 0.200%, 0.429%
+     - release_1_1, top_outline
+   * - release 1.0's top rebuilt at commit 61994d5 on the release run of 1.1's partition build, for the before-and-after table
+     - GDS, sign-off without recording
+     - see top_outline
+     -
+     - see top_outline
+     -
+     -
+     - die 3,828.00 x 2,744.28 um
+     - top_outline
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

@@ -101,3 +101,58 @@ Run C, routed (C1). Detailed routing ended with no violation (``[INFO DRT-0199] 
 The record check holds a run to release 1.0's recorded figures, which the new outline changes by design; the release run's ``--record`` renews them. The slew failure is the post-route repair's: the second round's log lists the five record SRAM data pins over their 0.5952 ns limit at its start, and ``repair_design`` then judged the routed nets on wire load models (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``) and left them. Their drivers are ``sg13g2_buf_2`` repeaters at mid-height, about 400 um from the pins. The fix is a step in the post-route repair, ahead of its hold repair: each pin that the extracted wires still put over its slew limit gets the buffer that drives its net one size up. Run on the second round's input, it sized up the five drivers and a repeater at the partitions' antenna diodes, after which ``report_check_types -max_slew -violators`` listed nothing.
 
 The rest of C1's sign-off: grid with every supply pin of the record banks and partitions connected, ir 0.435% on VDD_LANE at ``u_lane1``, 0.200% on VDD_AON at ``ANTENNA_12`` (2406, 1496.88), 0.429% on VSS at ``u_clamp1.gate[8].u_and`` (2388.34, 1402.61), DRC and LVS clean, goals passed with the die at 8,202,104 um2. The worst VDD_AON and VSS points are now beside the clamps, at the west end of rows under the east VDD_LANE trunk, fed along their Metal1 rails from the straps east of it.
+
+Release run
+-----------
+
+The release run of 1.1 (run record Release run of 1.1, commit ac87d3c) laid this outline out with the slew step in the post-route repair. Its first round sized up the drivers of the five pins that run C1 had failed; the reroute after it put two other record SRAM data pins over their limit, which the second round sized up in turn::
+
+    post-route repair: slew at u_record_buffer.bank[1].u_sram.u_macro/A_DIN[42], driver place7598 now sg13g2_buf_4
+    post-route repair: slew at u_record_buffer.bank[0].u_sram.u_macro/A_DIN[43], driver place7656 now sg13g2_buf_4
+    post-route repair: slew at u_record_buffer.bank[1].u_sram.u_macro/A_DIN[6], driver place7563 now sg13g2_buf_4
+    post-route repair: slew at u_record_buffer.bank[1].u_sram.u_macro/A_DIN[16], driver place7573 now sg13g2_buf_4
+    post-route repair: slew at u_record_buffer.bank[0].u_sram.u_macro/A_DIN[46], driver place7659 now sg13g2_buf_4
+    ...
+    post-route repair: slew at u_record_buffer.bank[0].u_sram.u_macro/A_DIN[42], driver place7655 now sg13g2_buf_4
+    post-route repair: slew at u_record_buffer.bank[1].u_sram.u_macro/A_DIN[24], driver place7581 now sg13g2_buf_4
+
+The final stage on its own extraction::
+
+    final: slow setup 0.150 ns (tns 0.000), hold 0.208 ns (tns 0.000)
+    final: fast setup 3.174 ns (tns 0.000), hold 0.060 ns (tns 0.000)
+    final: slow clk_pix latency 4.057 to 4.285 ns, mean 4.117 ns, skew 0.228 ns over 2194 registers
+    final: fast clk_cfg latency 1.834 to 1.874 ns, mean 1.843 ns, skew 0.039 ns over 360 registers
+    final: fast hold clk_pix to clk_cfg 0.104 ns at u_regfile.cfg_rdata[9]$_DFFE_PN0P_/D
+    final: fast hold clk_cfg to clk_pix 0.127 ns at u_power_ctrl.lane_running[0]$_DFF_PN0_/D
+
+Sign-off passed every check, electrical with 37 of 37 items, and the release bars::
+
+    PASS  electrical   37 of 37 items passed, 1267 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  ir           3 of 3 items passed, 1286 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS hzd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS hzd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its drop map, from the recording sign-off's ir files (``build/signoff/hzd_top/ir``)::
+
+    python3 scripts/drop_map.py --ir build/signoff/hzd_top/ir --volts 1.2 \
+      --trunk VDD_LANE:50:145:75 --trunk VDD_LANE:2395:2490:75 --trunk VSS:145:235:75 \
+      --trunk VSS:2818:2955:110 --trunk VDD_AON:2750:2820:50 \
+      --edge VDD_LANE:21.34:2712.94 --edge VSS:46.34:2687.94 --edge VDD_AON:71.34:2662.94
+
+    VDD_LANE: worst 5.22 mV (0.435%) at u_lane1 (1327.86, 1718.01)
+      trunk x 50 to 145, 75 um: 4.19 mV from the edge strap at y 2713 (14948 mA um)
+      trunk x 2395 to 2490, 75 um: 4.29 mV from the edge strap at y 2713 (15308 mA um)
+      rest (edge straps, straps across, vias): 0.93 mV after the trunk nearest the worst point (x 2395 to 2490)
+    VDD_AON: worst 2.40 mV (0.200%) at FILLER_393_4976 (2398.80, 1496.88)
+      local rail: 1.22 mV, from the row's best point FILLER_393_5701 (2746.80, 1496.88) at 1.18 mV
+      trunk x 2750 to 2820, 50 um: 0.46 mV from the edge strap at y 2663 (1087 mA um)
+      rest (edge straps, straps across, vias): 0.72 mV after the trunk nearest the worst point (x 2750 to 2820)
+    VSS: worst 5.15 mV (0.429%) at FILLER_368_4975 (2398.56, 1402.38)
+      local rail: 1.72 mV, from the row's best point FILLER_368_5701 (2746.80, 1402.38) at 3.43 mV
+      trunk x 145 to 235, 75 um: 4.41 mV from the edge strap at y 2688 (15764 mA um)
+      trunk x 2818 to 2955, 110 um: 1.18 mV from the edge strap at y 2688 (6188 mA um)
+      rest (edge straps, straps across, vias): 2.25 mV after the trunk nearest the worst point (x 2818 to 2955)
+
+Against the derivation: VDD_LANE came out at 5.22 mV where 8.1 mV was expected, since the east lane trunk now stands beside the partitions and the two trunks carry about equal current (14,948 and 15,308 mA um, against 22,479 and 18,041 in release 1.0). VSS came out at 5.15 mV against 7.3 mV; its worst point moved from a partition pin to the west end of a row beside the clamps, fed along its Metal1 rail from the straps east of the VDD_LANE trunk. VDD_AON fell from 8.81 to 2.40 mV with the rows east of the banks gone (DR-21), and its worst point too is at the west end of a row beside the clamps.

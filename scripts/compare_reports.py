@@ -3,7 +3,9 @@
 
     compare_reports.py --column "release 1.0" A/report.json --column "run C" B/report.json
 
-A report that is missing or unreadable, or that lacks a figure of the list, stops it with an error.
+A report that is missing or unreadable, or that lacks a figure of the list, stops it with an error,
+unless --missing gives the text to print in its place, for a report of a run that left checks out
+(signoff run --only).
 """
 import argparse
 import json
@@ -38,6 +40,7 @@ FIGURES += [
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--column", nargs=2, action="append", required=True, metavar=("NAME", "REPORT"))
+parser.add_argument("--missing", help="text for a figure that a report lacks, in place of an error")
 args = parser.parse_args()
 
 columns = []
@@ -60,6 +63,9 @@ for key, label, style in FIGURES:
     print(f"   * - {label}")
     for name, figures in columns:
         if key not in figures:
+            if args.missing is not None:
+                print(f"     - {args.missing}")
+                continue
             print(f"compare_reports: {name} has no figure {key}", file=sys.stderr)
             sys.exit(1)
         value = figures[key]

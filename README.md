@@ -4,31 +4,50 @@ Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's im
 
 ![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views.
+Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.1; the picture is its top (release run of 1.1, commit ac87d3c).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design of commit 61994d5, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run, `runs/release.rst`, 241 minutes). Every one of its 22 steps passed: both levels to GDS and views, `signoff run --record` and `signoff run --release` at both levels, and every own check with its bad input. The command itself still exited with status 1, because its verdict took the word FAIL in the bad layout check's expected output for a failed step; the verdict is fixed and tested on the run's steps table (`make signoff-verdict`), but no whole `make signoff` has run with the fix. Later commits change only that verdict, documents and run records.
+Release 1.1 is the design of commit ac87d3c, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run of 1.1, `runs/release_1_1.rst`, 145 minutes). Every one of its 22 steps passed and the command ended `make signoff: every step passed (22 steps)`. Later commits change only documents, run records, the pending list and the side-by-side table script `scripts/compare_reports.py`.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
 | `hzd_top` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
 
-The recording runs left `runs/signoff.csv` unchanged, and the views listings name commit 61994d5 with a clean checkout. The layouts equal, byte for byte in DEF and netlist and without difference in GDS, those of a first `make signoff` of commit 8a206d7 on the same RTL, which ended with three failed steps in the sign-off set-up (supply sources 1.44 um off the taps, two crossing entries missing, and the release run stopped after them); the Makefile and the configuration were fixed before this run.
+It lays the top out again on an outline derived from the power that release 1.0 measured, with the partition `hzd_lane` as released (architecture plan, section "Release 1.1: the top's outline from measured power"; review findings DR-19 to DR-21; run record `runs/top_outline.rst`):
 
-## Release 1.1 (in progress)
+- The drop map of release 1.0, read from its sign-off's ir files (`scripts/drop_map.py`), put 2.70 of VDD_LANE's 4.48 mV along the lane trunks and 7.84 mV of VDD_AON's 8.81 mV on a Metal1 rail east of the lower record bank (DR-21, corrected to 0.65% of the 0.73%).
+- The trunks are derived again to at most 0.85% a rail (specification, section Trunk widths): 75 um for each lane trunk and the west VSS trunk, 50 um for VDD_AON over the record banks' pin band and 110 um for the east VSS over the rest of the banks (DR-20), with no row east of the banks (DR-21) and channel rows between lanes 1 and 2 only over the west of the column.
+- The post-route repair repairs hold to 0.06 ns, gives the clk_pix to clk_cfg endpoints delay cells up to 0.10 ns with the clock trees keeping their lag (DR-19), and sizes up the driver of each net whose extracted slew is over its limit.
+- `signoff/hzd_top.toml` has a goal of at most 9,000,000 um2 on `die_area_um2`, beside the locked 10,555,000.
 
-Release 1.1 lays the top out again on an outline derived from the power that release 1.0 measured, with the partition `hzd_lane` exactly as released (architecture plan, section "Release 1.1: the top's outline from measured power"; review findings DR-19 to DR-21). Release 1.0 stays buildable: `make signoff` at commit 61994d5 rebuilds it, and the targets table below keeps its figures until the release run of 1.1. The top is being laid out again; the runs so far are recorded in `runs/top_outline.rst`:
+| Top figure | Release 1.0 (61994d5) | Release 1.1 (ac87d3c) |
+|---|---|---|
+| Die | 3,828.00 x 2,744.28 um, 10.505 mm2 | 2,988.80 x 2,744.28 um, 8.202 mm2 |
+| Static drop, VDD_LANE, VDD_AON, VSS | 0.37%, 0.73%, 0.32% | 0.435%, 0.200%, 0.429% |
+| Setup, slow corner | +0.175 ns | +0.150 ns |
+| Hold, fast corner, every mode | +0.002 ns | +0.060 ns |
+| Hold, clk_pix to clk_cfg and back, fast | +0.002 ns, +0.128 ns | +0.104 ns, +0.127 ns |
+| Flat timing, setup and hold | +0.248 ns, +0.002 ns | +0.150 ns, +0.049 ns |
+| Power with the lanes | 198.1 mW | 196.8 mW |
 
-- The drop map of release 1.0 was read from its sign-off's ir files (`scripts/drop_map.py`): the lane trunks carry 2.70 of VDD_LANE's 4.48 mV and VDD_AON's worst point was 7.84 mV along a Metal1 rail east of the lower record bank (DR-21, 0.65% of the 0.73%).
-- The trunks are derived again to at most 0.85% a rail (specification, section Trunk widths): 75 um for each lane trunk and the west VSS trunk, 50 um for VDD_AON and 110 um for the east VSS, both over the record banks (DR-20), with no row east of the banks (DR-21).
-- The post-route repair repairs hold to 0.06 ns and gives the clk_pix to clk_cfg endpoints delay cells up to 0.10 ns, the clock trees keeping their lag (DR-19).
-- The top's sign-off configuration has a goal of at most 9,000,000 um2 on `die_area_um2`; the new outline is 2,988.80 x 2,744.28 um (8.20 mm2), routed globally with no overflow.
+The release 1.0 column is from its release run's records; the whole table by mode and corner, with release 1.0's figures from a rebuild of its top, is in `runs/top_outline.rst`. `--record` renewed the top's rows of `runs/signoff.csv` and left the lane's unchanged; since that was the checkout's only change when `make views` ran, both views listings (`runs/views_hzd_top.txt`, `runs/views_hzd_lane.txt`) give the commit as `ac87d3c-dirty`.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 61994d5, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run, `runs/release.rst`, 241 minutes). Every one of its 22 steps passed: both levels to GDS and views, `signoff run --record` and `signoff run --release` at both levels, and every own check with its bad input. The command itself still exited with status 1, because its verdict took the word FAIL in the bad layout check's expected output for a failed step; the verdict was then fixed, and the release run of 1.1 is the first whole `make signoff` with the fix. `make signoff` at commit 61994d5 rebuilds release 1.0.
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `hzd_top` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+
+Its main figures: top 3,828.00 x 2,744.28 um (10.505 mm2), setup +0.175 ns, hold +0.002 ns, 198.1 mW with the lanes, drops of 0.37%, 0.73% and 0.32%; lane as in release 1.1. The recording runs left `runs/signoff.csv` unchanged, and the views listings named commit 61994d5 with a clean checkout. The layouts equal, byte for byte in DEF and netlist and without difference in GDS, those of a first `make signoff` of commit 8a206d7 on the same RTL, which ended with three failed steps in the sign-off set-up (supply sources 1.44 um off the taps, two crossing entries missing, and the release run stopped after them).
 
 ## Targets
 
-Every figure comes from the release run, on the RTL of commit d6fcdfa (the freeze at b427cec with the DR-13 fix), unless its source says otherwise.
+Every figure comes from the release run of 1.1, on the RTL of commit d6fcdfa (the freeze at b427cec with the DR-13 fix), unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,27 +57,28 @@ Every figure comes from the release run, on the RTL of commit d6fcdfa (the freez
 | Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19, with the extra bench; at a release lane 29 and 19, top 28 and 17; 1 survivor at each level listed | sign-off, `tb/pending` |
 | Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | sign-off |
 | Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,113 | sign-off |
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release.rst` |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.175 ns, hold +0.002 ns, 198.1 mW with the lanes, DRC and LVS clean | `runs/release.rst` |
-| Outline goals | lane 1.423 mm2, top 10.555 mm2 | lane 2,138.40 x 661.50 um (1.415 mm2), top 3,828.00 x 2,744.28 um (10.505 mm2) | sign-off |
-| Flat timing, both levels, every mode | no negative slack | setup +0.248 ns, hold +0.002 ns | `runs/release.rst` |
-| Static IR drop | 0.6% lane, 1.0% top | lane 0.06%, top 0.73% (VDD_AON), 0.37% (VDD_LANE), 0.32% (VSS) | sign-off |
-| Idle power, standard cells | at most 15% of full load | 5.61 mW against 132.55 mW, 4.2% | `runs/release.rst` |
-| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release.rst` |
-| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release.rst` |
-| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549, 549, 549, 547, 360 | `runs/release.rst` |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release_1_1.rst` |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.150 ns, hold +0.060 ns at the fast corner in every mode, 196.8 mW with the lanes, DRC and LVS clean | `runs/release_1_1.rst` |
+| Outline goals | lane 1.423 mm2, top 10.555 mm2, and top at most 9.0 mm2 (release 1.1) | lane 2,138.40 x 661.50 um (1.415 mm2), top 2,988.80 x 2,744.28 um (8.202 mm2) | sign-off |
+| Hold between clk_pix and clk_cfg, fast corner (release 1.1) | at least +0.040 ns both ways | clk_pix to clk_cfg +0.104 ns, clk_cfg to clk_pix +0.127 ns | `make clock-insertion` |
+| Flat timing, both levels, every mode | no negative slack; hold at least +0.040 ns at the fast corner (release 1.1) | setup +0.150 ns, hold +0.049 ns | `runs/release_1_1.rst` |
+| Static IR drop | 0.6% lane, 1.0% top; 0.85% a rail at the top (release 1.1) | lane 0.06%, top 0.435% (VDD_LANE), 0.200% (VDD_AON), 0.429% (VSS) | sign-off |
+| Idle power, standard cells | at most 15% of full load | 5.41 mW against 131.21 mW, 4.1% | `runs/release_1_1.rst` |
+| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release_1_1.rst` |
+| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release_1_1.rst` |
+| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 549, 549, 549, 547, 360 | `runs/release_1_1.rst` |
 | Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths (378 at the freeze) | `runs/reset_crossing.rst` |
 | Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `make lane-check-final` |
 
 ## Status
 
-Closed: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input.
+Closed: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`); the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing and layout checks on the final netlists, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions.
 
-Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1) and one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows. The top's hold slack of +0.002 ns leaves no margin beyond the 0.05 ns hold uncertainty on a clk_pix to clk_cfg path, which the last post-route repair round did not reach. The static drop on VDD_AON rose from 0.53% to 0.73% with the DR-13 fix, and its cause was not examined. The LVS netlist of `make views` was not run through LVS. A stricter copy of the kit's antenna deck marks two gates inside the SRAM of line buffer 0 of each lane at ratios of 205.6 and 219.8 against 200 in the release GDS, which sign-off's antenna check passes. The supply trunks keep the widths derived from an 80 mW lane estimate, and carry about 55% of that current at the measured 44.5 mW.
+Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows, and the strict antenna deck's four gates on top nets in release 1.1's GDS (ratios 501.5, 236.9, 219.9 and 206.1 against 200, one inside `u_lane2` at its `tbl_data[3]` pin and three inside the record SRAMs), which sign-off's antenna check passes and which a repair would take into another release run. The same deck marks two gates inside the SRAM of line buffer 0 of each lane at 205.6 and 219.8, as in release 1.0. The LVS netlist of `make views` was not run through LVS, and the kit's own antenna deck was not run.
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, and holds the verdict of `make signoff` to the release run's steps table and to three bad ones (`make signoff-verdict`).
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, and holds the verdict of `make signoff` to release 1.0's release run's steps table and to three bad ones (`make signoff-verdict`).
 
 | Target | What it does |
 |---|---|
