@@ -8,7 +8,7 @@ Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` give
 
 ## Release 1.1
 
-Release 1.1 is the design of commit ac87d3c, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run of 1.1, `runs/release_1_1.rst`, 145 minutes). Every one of its 22 steps passed and the command ended `make signoff: every step passed (22 steps)`. Later commits change only documents, run records, the pending list and the side-by-side table script `scripts/compare_reports.py`.
+Release 1.1 is the design of commit ac87d3c, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run of 1.1, `runs/release_1_1.rst`, 145 minutes). Every one of its 22 steps passed and the command ended `make signoff: every step passed (22 steps)`. Later commits change only documents, run records, the pending list, the side-by-side table script `scripts/compare_reports.py` and `make signoff-verdict`, which also holds the verdict to this run's steps table.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -78,7 +78,7 @@ Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect 
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, and holds the verdict of `make signoff` to release 1.0's release run's steps table and to three bad ones (`make signoff-verdict`).
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, and holds the verdict of `make signoff` to the steps tables of the release runs of 1.0 and 1.1, which pass, and to three bad ones (`make signoff-verdict`).
 
 | Target | What it does |
 |---|---|
