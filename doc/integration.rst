@@ -437,7 +437,7 @@ The MBIST simulation on the final netlists of both levels read ``FAIL`` 0x0000 a
 Views
 -----
 
-``make views`` collects the views of both levels into ``build/views/hzd_top/`` and ``build/views/hzd_lane/`` from the final builds and writes a listing ``views.txt`` in each, with every file's corner or mode, the stage that made it, its source and the commit at the time. The top's GDS holds the partitions' and the record SRAMs' layouts and is complete. The partition's views are needed beside it for simulation, for LVS with the top's netlist and for flat timing.
+``make views`` collects the views of both levels into ``build/views/hzd_top/`` and ``build/views/hzd_lane/`` from the final builds and writes a listing ``views.txt`` in each, with every file's corner or mode, the stage that made it, its source and the commit at the time. The listings of the release run of 1.1 are kept as ``runs/views_hzd_top.txt`` and ``runs/views_hzd_lane.txt``, copied unchanged; they give the commit as ``ac87d3c-dirty``, because the run's ``signoff run --record`` had renewed ``runs/signoff.csv`` in the clone before ``make views`` ran, and that file was the checkout's only change. The top's GDS holds the partitions' and the record SRAMs' layouts and is complete. The partition's views are needed beside it for simulation, for LVS with the top's netlist and for flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -112,7 +112,7 @@ The stricter copy of the kit's antenna deck (``signoff help closing``, ihp-sg13g
 - ratio 236.9 and 219.9 (159.2 and 152.7 on Metal5) at (2,800.2, 1,785.7) and (2,800.2, 1,808.6) um, inside the upper record SRAM;
 - ratio 206.1 (193.3 on Metal3) at (2,762.4, 847.2) um, inside the lower record SRAM.
 
-The help holds that ratios up to 220 on this deck may stand; the gates at 501.5 and 236.9 do not. Sign-off's antenna check passes, and the kit's own antenna deck was not run. The deck gives every one of these gates ``has_diode`` 0, although the top places an antenna diode beside each partition input before global routing; which diode, if any, stands on the ``tbl_data[3]`` net was not traced. No diode or layer change was added, since it would change the signed-off layout and need another release run; the item stands in the pending list (``hzd_top.strict_antenna``).
+The help holds that ratios up to 220 on this deck may stand; the gates at 501.5 and 236.9 do not. Sign-off's antenna check passes, and the kit's own antenna deck was not run. The deck gives every one of these gates ``has_diode`` 0, although the top places an antenna diode beside each partition input before global routing. The ``tbl_data[3]`` gate's net (``net8505`` in the final database) is one net from a ``sg13g2_buf_2`` at (2,399.0, 283.5) um to that pin of all four partitions, with 1,673 um of Metal4, 402 um of TopMetal1 and 314 um of Metal5, and it holds only two antenna diodes, ``antenna_partition_120`` and ``antenna_partition_249``, beside lanes 0 and 1; lanes 2 and 3 have none on it. Why the diodes placed beside the other two pins before global routing are not on this net was not traced, nor were the drivers of the SRAMs' gates. No diode or layer change was added, since it would change the signed-off layout and need another release run; the item stands in the pending list (``hzd_top.strict_antenna``).
 
 Not run or not checked
 ----------------------

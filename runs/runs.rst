@@ -187,13 +187,13 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - die 2,988.80 x 2,744.28 um (8.202 mm2), 77.6%; drops 0.435%, 0.200%, 0.429%
      - release_1_1, top_outline
    * - release 1.0's top rebuilt at commit 61994d5 on the release run of 1.1's partition build, for the before-and-after table
-     - GDS, sign-off without recording
-     - see top_outline
-     -
-     - see top_outline
-     -
-     -
-     - die 3,828.00 x 2,744.28 um
+     - GDS; sign-off of ten checks without recording, whose goals check failed for want of the bench's figures, which it did not run
+     - +0.175 ns (sign-off)
+     - 0
+     - +0.002 ns (sign-off)
+     - 0
+     - not run
+     - die 3,828.00 x 2,744.28 um, figures equal to release 1.0's record
      - top_outline
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.

@@ -5,7 +5,7 @@
 
 A report that is missing or unreadable, or that lacks a figure of the list, stops it with an error,
 unless --missing gives the text to print in its place, for a report of a run that left checks out
-(signoff run --only).
+(signoff run --only). --omit leaves a figure of the list out.
 """
 import argparse
 import json
@@ -41,6 +41,8 @@ FIGURES += [
 parser = argparse.ArgumentParser()
 parser.add_argument("--column", nargs=2, action="append", required=True, metavar=("NAME", "REPORT"))
 parser.add_argument("--missing", help="text for a figure that a report lacks, in place of an error")
+parser.add_argument("--omit", action="append", default=[], metavar="FIGURE",
+                    help="a figure of the list to leave out, such as one that a partial run measured otherwise")
 args = parser.parse_args()
 
 columns = []
@@ -59,7 +61,13 @@ print()
 print("   * - Figure")
 for name, _ in columns:
     print(f"     - {name}")
+unknown = [key for key in args.omit if key not in [figure[0] for figure in FIGURES]]
+if unknown:
+    print(f"compare_reports: --omit names no figure of the list: {', '.join(unknown)}", file=sys.stderr)
+    sys.exit(1)
 for key, label, style in FIGURES:
+    if key in args.omit:
+        continue
     print(f"   * - {label}")
     for name, figures in columns:
         if key not in figures:
