@@ -378,14 +378,33 @@ Trunk widths
 
 Release 1.0 sized the trunks for an estimated 80 mW lane and 50 mW of top logic: 175 um for each lane trunk and its VSS return, 110 um for VDD_AON and 285 um for the east VSS, which with their slits took about 1,190 um of a 3,828 um die. Release 1.1 sizes them from the drop that sign-off measured on release 1.0 at the workload's power (44.5 mW a lane), split by where it falls (run record of the top outline, section Drop map):
 
-============ ========= ============= ========================= ========== ================
-Rail         Worst     Along trunk   Edge straps, straps        Local rail Worst point
-                       (width)       across, vias
-============ ========= ============= ========================= ========== ================
-VDD_LANE     4.48 mV   2.70 mV (175) 1.78 mV                   none       u_lane1 pin
-VSS          3.85 mV   2.61 mV (175) 1.24 mV                   none       u_lane2 pin
-VDD_AON      8.81 mV   0.95 mV (110) 0.02 mV                   7.84 mV    east of the lower record bank
-============ ========= ============= ========================= ========== ================
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - Along trunk (width)
+     - Edge straps, straps across, vias
+     - Local rail
+     - Worst point
+   * - VDD_LANE
+     - 4.48 mV
+     - 2.70 mV (175 um)
+     - 1.78 mV
+     - none
+     - ``u_lane1`` pin
+   * - VSS
+     - 3.85 mV
+     - 2.61 mV (175 um)
+     - 1.24 mV
+     - none
+     - ``u_lane2`` pin
+   * - VDD_AON
+     - 8.81 mV
+     - 0.95 mV (110 um)
+     - 0.02 mV
+     - 7.84 mV
+     - east of the lower record bank
 
 The part along a trunk scales with 1/W, and the rest does not. Each rail is designed to at most 0.85% (10.2 mV), keeping 0.15% of the top's 1.0% for later changes and for images denser than the workload. For VDD_LANE, 1.78 mV + 2.70 mV x 175 / W <= 10.2 mV gives W >= 56 um; each lane trunk is drawn at 75 um, three straps of 25 um, for an expected 8.1 mV (0.67%). The west VSS trunk returns the same current and gets the same 75 um, for about 7.3 mV (0.61%).
 

@@ -8,7 +8,7 @@ The release run of 1.1 is one ``make signoff`` of commit ac87d3c, from a fresh c
 
 This is the first whole ``make signoff`` that ran the fixed verdict (``scripts/signoff_verdict.sh``) and is recorded here. The steps table is ``runs/release_1_1_steps.txt``, the run's ``build/signoff/steps/steps.txt`` copied unchanged.
 
-``--record`` renewed the top's rows of ``runs/signoff.csv`` (committed as the run wrote it) and left the lane's rows unchanged. That change is the only difference in the clone's checkout at the end of the run (``git status``: `` M runs/signoff.csv``), and it was made by ``signoff-top``, which ended before ``views`` ran; so both views listings, ``runs/views_hzd_top.txt`` and ``runs/views_hzd_lane.txt`` (written by ``make views``, ``mk/views.mk``, and copied unchanged), give the commit as ``ac87d3c-dirty``. ``top-taps`` rewrote the ``[power]`` section of ``signoff/hzd_top.toml`` with the same text as committed.
+``--record`` renewed the top's rows of ``runs/signoff.csv`` (committed as the run wrote it) and left the lane's rows unchanged. That change is the only difference in the clone's checkout at the end of the run (``git status`` lists ``runs/signoff.csv`` as modified and nothing else), and it was made by ``signoff-top``, which ended before ``views`` ran; so both views listings, ``runs/views_hzd_top.txt`` and ``runs/views_hzd_lane.txt`` (written by ``make views``, ``mk/views.mk``, and copied unchanged), give the commit as ``ac87d3c-dirty``. ``top-taps`` rewrote the ``[power]`` section of ``signoff/hzd_top.toml`` with the same text as committed.
 
 Beside the run, on the same machine: a CI run of ``.ci/run`` on a clone of ac87d3c during the lane's layout (it passed, ``make test: every step passed``), and from 12:50 a rebuild of release 1.0's top at commit 61994d5 on this run's partition build, at eight threads under ``nice -n 19`` (run record of the top outline, section Release 1.0 against release 1.1). Wall times include their load.
 
