@@ -24,7 +24,7 @@ For a centre (line r, column c):
 3. ``sum_a`` and ``sum_b`` are the sums of the distances over the 3 x D positions against A and against B. They are at most 15 x 255 and fit 12 bits.
 4. The average image is M(y, x) = floor((A(y, x) + B(y, x)) / 2).
 5. The mean sum S is the sum of M over the 3 x 3 pixels around (r, c), from 0 to 2,295.
-6. The gradient G is |Gx| + |Gy| of the 3 x 3 Sobel operator on M around (r, c), with Gx = (M(r-1, c+1) + 2 M(r, c+1) + M(r+1, c+1)) - (M(r-1, c-1) + 2 M(r, c-1) + M(r+1, c-1)) and Gy the same with lines and columns exchanged (line r + 1 minus line r - 1). G is from 0 to 2,040.
+6. The gradient G is ``|Gx| + |Gy|`` of the 3 x 3 Sobel operator on M around (r, c), with Gx = (M(r-1, c+1) + 2 M(r, c+1) + M(r+1, c+1)) - (M(r-1, c-1) + 2 M(r, c-1) + M(r+1, c-1)) and Gy the same with lines and columns exchanged (line r + 1 minus line r - 1). G is from 0 to 2,040.
 7. The mean bin is the number of thresholds ``MEAN_T0`` to ``MEAN_T2`` that S exceeds, and the gradient bin the number of ``GRAD_T0`` to ``GRAD_T2`` that G exceeds. The segment is 4 x mean bin + gradient bin.
 8. The pixel is flagged when ``sum_a > NOISE[segment]`` and ``sum_b > NOISE[segment]``.
 
