@@ -329,7 +329,7 @@ Every input is timed with an ``sg13g2_buf_4`` driving it and every output with a
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously. ``rst_pix_n`` and ``rst_cfg_n`` are released through two-flop synchronisers, and ``trst_n`` acts on the TAP directly.
+Each clock domain has its own reset, asserted asynchronously. ``rst_pix_n`` and ``rst_cfg_n`` are released through two-flop synchronisers, and ``trst_n`` acts on the TAP directly and on the clk_pix side of the BIST start handshake through a two-flop synchroniser.
 
 .. list-table::
    :header-rows: 1
@@ -351,13 +351,13 @@ Each clock domain has its own reset, asserted asynchronously. ``rst_pix_n`` and 
      - at once
      - ``tms`` at the first rising edge of tck after the release
 
-The lengths are the shortest that the bench applies. The design itself needs two clk_cfg cycles of ``rst_cfg_n``, which two synchronisers sample as data, and for the other two resets only a pulse that the reset tree carries to every register. Every reset is asserted without a clock, but the clocks of its domain must run for its release.
+The lengths are the shortest that the bench applies. The design itself needs two clk_cfg cycles of ``rst_cfg_n``, which a synchroniser samples as data, and for the other two resets only a pulse that the reset tree carries to every register. Every reset is asserted without a clock, but the clocks of its domain must run for its release. At power-on the AXI4-Lite handshake is cleared only while both ``rst_pix_n`` and ``rst_cfg_n`` are asserted and clk_cfg has sampled ``rst_cfg_n`` for two cycles, so the two resets must overlap by at least two running clk_cfg cycles.
 
-``rst_pix_n`` alone resets every clk_pix register of the top and of every lane, ``LANE_CTRL`` (to 0x00000F00, every lane in reset and isolated), the master table and its state (``TABLE_DIRTY`` to 1), ``RECORD_COUNT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the record buffer and the BIST controller. Records in the buffer are lost, and ``rec_tvalid`` is 0 while it is asserted and for its synchroniser delay after. The AXI4-Lite port accepts nothing for the same time. Records start again only after software has written and committed a table, set ``RUN``, seen ``TABLE_OK`` and cleared ``ISO``, and the lanes have seen a swath start.
+``rst_pix_n`` alone resets every clk_pix register of the top and of every lane, ``LANE_CTRL`` (to 0x00000F00, every lane in reset and isolated), the master table and its state (``TABLE_DIRTY`` to 1), ``RECORD_COUNT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the record buffer and the BIST controller. Records in the buffer are lost, and ``rec_tvalid`` is 0 while it is asserted and for its synchroniser delay after. The AXI4-Lite port takes no new request for the same time, and a transfer that it has already taken is answered, with ``rvalid`` or ``bvalid`` held until its handshake. A read of a register that the reset cleared may return its reset value, and a write into one may be lost. A BIST run in progress stops, and a start that the controller has already taken does not start another run, however long the TAP holds it with tck stopped. Records start again only after software has written and committed a table, set ``RUN``, seen ``TABLE_OK`` and cleared ``ISO``, and the lanes have seen a swath start.
 
-``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the port's ready and valid outputs fall with it at once. The write handshake behind the port sees the reset through a two-flop clk_cfg synchroniser. A write into ``LANE_CTRL`` or a table entry that is taken at or before the second rising edge of clk_cfg after the fall of ``rst_cfg_n`` is therefore done whole, and any later one is not done at all. No write is ever done in part. ``LANE_CTRL``, the master table and its state are otherwise left as they are, so the lanes keep running and their records continue. A table copy in progress stops within two clk_pix cycles, the lanes that it was writing keep ``TABLE_OK`` at 0 and discard their flagged results, and the copy starts again from entry 0 when the reset ends. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back.
+``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the port's ready and valid outputs fall with it at once. The write handshake behind the port sees the reset through a two-flop clk_cfg synchroniser. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising edge of clk_cfg after the fall of ``rst_cfg_n`` may therefore be done whole, although its handshake and response are lost, and a later one is not done. No write is ever done in part. ``LANE_CTRL``, the master table and its state are otherwise left as they are, so the lanes keep running and their records continue, and table copies go on through the reset. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back.
 
-``trst_n`` resets the TAP's instruction to ``IDCODE`` and nothing else, so a BIST run in progress continues. It is timed as a JTAG input against tck.
+``trst_n`` resets the TAP's instruction to ``IDCODE`` and the BIST start handshake, and nothing else, so a BIST run in progress continues. It is timed as a JTAG input against tck.
 
 Test
 ----

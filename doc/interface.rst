@@ -6,7 +6,7 @@ This manual defines what is seen at the ports and registers of the two hardened 
 Pixel stream
 ------------
 
-Each lane receives one line of 504 columns: two apron columns, the 500 lane pixels and two apron columns. Column 0 carries ``pix_sol``. The first line of a swath carries ``pix_sos`` together with ``pix_sol`` on column 0. A pixel is taken on every cycle with ``pix_valid`` at 1, and columns are counted from the ``pix_sol`` pixel. Valid pixels past column 503 are ignored. A line normally takes 512 cycles, 504 valid cycles followed by at least 8 idle cycles, but gaps inside a line are allowed and only move results later.
+Each lane receives one line of 504 columns: two apron columns, the 500 lane pixels and two apron columns. Column 0 carries ``pix_sol``. The first line of a swath carries ``pix_sos`` together with ``pix_sol`` on column 0. A pixel is taken on every cycle with ``pix_valid`` at 1, and columns are counted from the ``pix_sol`` pixel. Valid pixels past column 503 are ignored. A line normally takes 512 cycles, 504 valid cycles followed by 8 idle cycles. Every line ends with at least 8 cycles with ``pix_valid`` at 0 after column 503, and gaps inside a line come on top of them and only move results later. The four lanes' streams need not be in step.
 
 Lines are numbered from 0 at the ``pix_sos`` line, modulo 65,536. A line n of 4 or more completes the window of centre line n - 2, so the first four lines of a swath give no results. Results are produced for centre columns 2 to 501, which are the lane's own pixels.
 
@@ -129,7 +129,7 @@ Every output is registered. ``res_valid`` is 1 for exactly one cycle for each re
 
 Table entries written over ``tbl_`` take effect from the next cycle. The table is cleared by ``rst_n``.
 
-A BIST write uses the write port (B) of the addressed word in all three SRAMs and a BIST read uses the read port (A). The read data is compared in each SRAM's collar with ``mbist_data`` of the read cycle, two cycles after the read. A mismatch in any bit sets that SRAM's ``mbist_fail`` until ``mbist_clear`` or ``rst_n``. The top must leave three cycles without a BIST access before and after every change of ``mbist_en``.
+A BIST write uses the write port (B) of the addressed word in all three SRAMs and a BIST read uses the read port (A). The read data is compared in each SRAM's collar with ``mbist_data`` of the read cycle, two cycles after the read. A mismatch in any bit sets that SRAM's ``mbist_fail`` until ``mbist_clear`` or ``rst_n``. Whether a ``mbist_clear`` within one cycle of a read's compare clears that read's mismatch is free. The top must leave three cycles without a BIST access before and after every change of ``mbist_en``.
 
 Top ports
 ---------
@@ -251,9 +251,9 @@ A record is sent for every flagged result of a lane that is running with a compl
      - 0
    * - 63
      - drop
-     - 1 when at least one flagged result of this lane was dropped since this lane's previous record
+     - 1 on the record of the lane's first flagged result queued after one or more of its results were dropped
 
-Each lane has a four-entry queue. A flagged result that meets a full queue is dropped and counted in that lane's ``DROP_COUNT``, and the next record of that lane carries the drop bit. The four queues are served round-robin, one record per cycle. The record buffer holds up to 1,029 records: 1,024 in its SRAMs, four in its prefetch queue and one in its output register. A write that waits in the holding register already owns its SRAM word and adds no room. It takes one record per cycle and gives one per cycle from any fill level, and it stops the merge only while it is full. The records of one lane leave in the order of their pixels. Records of different lanes that share a line leave in the round-robin order.
+Each lane has a four-entry queue. A flagged result that meets a full queue is dropped and counted in that lane's ``DROP_COUNT``, and the lane's next flagged result to enter its queue carries the drop bit in its record. The four queues are served round-robin, one record per cycle. The record buffer holds up to 1,029 records: 1,024 in its SRAMs, four in its prefetch queue and one in its output register. A write that waits in the holding register already owns its SRAM word and adds no room. It takes one record per cycle and gives one per cycle from any fill level, and it stops the merge only while it is full. The records of one lane leave in the order of their pixels. Records of different lanes that share a line leave in the round-robin order.
 
 ``rec_tvalid`` stays at 1 until the handshake, and ``rec_tdata`` does not change meanwhile. ``rec_tvalid`` is 0 while ``rst_pix_n`` is asserted and for its synchroniser delay after.
 
@@ -265,7 +265,7 @@ With the record buffer empty, ``rec_tready`` at 1 and no other lane's record pen
 Registers
 ---------
 
-The registers sit on clk_cfg behind the AXI4-Lite port. Addresses are byte addresses of 32-bit registers, and ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` are ignored. ``cfg_wstrb`` selects the bytes written, and a command bit acts only when its byte is enabled. Reserved bits read 0. A response is OKAY unless stated.
+The registers sit on clk_cfg behind the AXI4-Lite port. Addresses are byte addresses of 32-bit registers, and ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` are ignored. ``cfg_wstrb`` selects the bytes written, and a command bit acts only when its byte is enabled. Reserved bits read 0. A response is OKAY unless stated. A request is taken in the second clk_cfg cycle in which it is presented, once no response of its kind is waiting.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ The registers sit on clk_cfg behind the AXI4-Lite port. Addresses are byte addre
      - [3:0] ``RUN``: lane out of reset; [11:8] ``ISO``: lane outputs clamped
    * - 0x08
      - ``TABLE_CMD``
-     - WO
+     - WO, reads 0
      - 
      - [0] ``COMMIT``: write 1 to commit the master table
    * - 0x0C
@@ -317,7 +317,7 @@ The registers sit on clk_cfg behind the AXI4-Lite port. Addresses are byte addre
      - [13:0] ``FAIL``; [19:16] ``NOT_TESTED``
    * - 0x20 to 0x2C
      - ``DROP_COUNT0`` to ``DROP_COUNT3``
-     - RO, write clears
+     - RO, a write with byte 0, byte 1 or both enabled clears the whole count
      - 0
      - [15:0] dropped results of the lane, saturating at 65,535
    * - 0x40 to 0x7C
@@ -338,12 +338,12 @@ The registers sit on clk_cfg behind the AXI4-Lite port. Addresses are byte addre
 
 Any other address answers SLVERR, and a read of it returns 0.
 
-``FAIL`` bit 3N + K is SRAM K of lane N (0 reference A, 1 test die, 2 reference B), and bits 12 and 13 are record buffer banks 0 and 1. ``NOT_TESTED`` bit N is 1 when lane N was isolated or in reset at any time during the last BIST run, since its clamped fail bits read as a pass. ``LANE_ACTIVE`` bit N is 1 when lane N is out of reset and not isolated. ``IRQ_STATUS`` bits are set by a drop in the lane and by the end of a BIST run, and ``cfg_irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1.
+``FAIL`` bit 3N + K is SRAM K of lane N (0 reference A, 1 test die, 2 reference B), and bits 12 and 13 are record buffer banks 0 and 1. ``NOT_TESTED`` bit N is 1 when lane N was isolated or in reset at any time from the start request of the last BIST run to its end, the drain included, since its clamped fail bits read as a pass. ``LANE_ACTIVE`` bit N is 1 when lane N is out of reset and not isolated. ``IRQ_STATUS`` bits are set by a drop in the lane and by the end of a BIST run, and ``cfg_irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both 1.
 
 Noise table
 -----------
 
-Entries ``NOISE0`` to ``GRAD_T2`` form the master table, and every lane keeps its own copy. Any write to the master table sets ``TABLE_DIRTY``. A write of 1 to ``COMMIT`` clears ``TABLE_DIRTY`` and sets ``COMMIT_PENDING``. The whole table is then copied into every running lane, starting 16 cycles after the next valid column 0 with ``pix_sos`` on any running lane, so that the last results of the previous swath have left the lanes. ``COMMIT_PENDING`` clears when the copy ends. A copy writes 22 entries on 22 consecutive cycles.
+Entries ``NOISE0`` to ``GRAD_T2`` form the master table, and every lane keeps its own copy. Any write to the master table sets ``TABLE_DIRTY``. A write of 1 to ``COMMIT`` clears ``TABLE_DIRTY`` and sets ``COMMIT_PENDING``. The commit is taken at the next swath start, a valid column 0 with ``pix_sos``, of any running lane. Every lane that is running then receives the whole table, starting 16 cycles after its own first swath start from that one on, so that the last results of its previous swath have left it. Lanes whose streams are not in step therefore receive the table at different times. A copy writes 22 entries on 22 consecutive cycles, into every lane that is due at its start, and a lane that falls due during a copy receives the next one. ``COMMIT_PENDING`` and ``COPY_BUSY`` clear when ``TABLE_OK`` is set, 8 cycles after the last write of the last copy. A swath start that a BIST run holds back from the lanes does not count. A ``COMMIT`` and a swath start less than three cycles apart may meet in either order.
 
 A lane that leaves reset receives a copy as soon as the copy engine is free and ``TABLE_DIRTY`` is 0. A lane's ``TABLE_OK`` bit is cleared when it is reset and when a copy into it starts, and set 8 cycles after the last write of a completed copy, so that no result computed with part of the old table is kept. Flagged results of a lane whose ``TABLE_OK`` is 0 are discarded without a record and without a drop count. Copies are never made while ``TABLE_DIRTY`` is 1, so a lane only ever receives a complete committed table. ``TABLE_DIRTY`` is 1 after ``rst_pix_n``, so lanes stay silent until the first commit.
 
@@ -362,7 +362,7 @@ Requests that meet
    * - Table write while a commit is pending or a copy is running
      - Refused with SLVERR, as above.
    * - ``COMMIT`` while a copy is running
-     - ``COMMIT_PENDING`` is set and a full new copy follows at the next swath start.
+     - ``COMMIT_PENDING`` is set and a full new copy follows each lane's next swath start.
    * - Lane leaves reset while ``TABLE_DIRTY`` is 1
      - The lane stays silent until the commit, then receives the committed table.
    * - BIST requested during traffic
@@ -375,11 +375,11 @@ Requests that meet
 Resets
 ------
 
-``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control and the master table with its state (``TABLE_DIRTY`` to 1), the record buffer and the BIST controller. Records in the buffer are lost. The AXI4-Lite port also accepts nothing while ``rst_pix_n`` is asserted and for its synchroniser delay after, because the registers behind it are in reset, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``RECORD_COUNT`` are cleared with it.
+``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control and the master table with its state (``TABLE_DIRTY`` to 1), the record buffer and the BIST controller. Records in the buffer are lost, and a BIST run in progress stops. ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``RECORD_COUNT`` are cleared with it. The AXI4-Lite port takes no new request while ``rst_pix_n`` is asserted and for its synchroniser delay after, because the registers behind it are in reset. A transfer that it has already taken is answered: ``rvalid`` or ``bvalid`` stays at 1 until its handshake, or rises after the reset. A read of a register that the reset cleared may return its reset value, and a write into one may be lost.
 
-``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It does not change ``LANE_CTRL``, the master table or its state, so the lanes keep running and their records continue. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall at once with the assertion. A write to ``LANE_CTRL`` or a table entry that is taken at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` is done whole, with no response, and a later one is not done. No write is ever done in part. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back. A table copy in progress stops within two clk_pix cycles of the assertion, the lanes it was writing keep ``TABLE_OK`` at 0, and the copy starts again from entry 0 when the reset ends. The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is accepted.
+``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It does not change ``LANE_CTRL``, the master table or its state, so the lanes keep running and their records continue. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall at once with the assertion. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` may be done whole, although its handshake and response are lost, and a later one is not done. No write is ever done in part. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back. Table copies go on through the reset. The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is taken with the latency given under Registers.
 
-``trst_n`` resets the TAP directly, with no synchroniser, so the TAP acts on ``tms`` at the first rising edge of ``tck`` after the release. It resets the TAP's instruction to ``IDCODE`` and nothing else.
+``trst_n`` resets the TAP directly, with no synchroniser, so the TAP acts on ``tms`` at the first rising edge of ``tck`` after the release. It resets the TAP's instruction to ``IDCODE`` and the BIST start handshake, and nothing else, so a run in progress goes on.
 
 Lane power
 ----------
@@ -389,7 +389,7 @@ A lane with ``RUN`` at 0 is held in reset. A lane with ``ISO`` at 1, or in reset
 BIST
 ----
 
-BIST is started over the TAP and reported in ``BIST_RESULT``, ``STATUS`` and the TAP's ``MBIST`` register. On a start, the top stops passing pixels to the lanes, waits until the lanes' pipelines, the lane queues and the record buffer are empty and the last record has been handed over, waits three more cycles and then raises ``mbist_en``. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 14 SRAMs in parallel, lowers ``mbist_en`` and waits three cycles. Lanes then wait for the next swath start. No record is lost or repeated, and ``rec_tvalid`` is never withdrawn. If ``rec_tready`` is held at 0, BIST waits.
+BIST is started over the TAP and reported in ``BIST_RESULT``, ``STATUS`` and the TAP's ``MBIST`` register. On a start, the top stops passing pixels to the lanes, waits until the lanes' pipelines, the lane queues and the record buffer are empty and the last record has been handed over, waits three more cycles and then raises ``mbist_en``. It runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all 14 SRAMs in parallel, lowers ``mbist_en`` and waits three cycles. Lanes then wait for the next swath start. The done bit of ``STATUS`` and of the ``MBIST`` register is cleared when a run starts and set when it ends. No record is lost or repeated, and ``rec_tvalid`` is never withdrawn. If ``rec_tready`` is held at 0, BIST waits.
 
 TAP
 ---
@@ -414,7 +414,7 @@ The instruction register has 4 bits and captures 0101. Any code not listed selec
 
 Bit 0 of a data register is shifted out first.
 
-The ``MBIST`` register captures busy from the update that starts a run until the run has ended. Busy then falls and done rises together, three or four rising edges of ``tck`` after the end of the run. ``tck`` may be stopped during a run. The TAP then finishes the start handshake when ``tck`` runs again, and the register reads busy for up to five ``tck`` cycles and five clk_pix cycles after ``tck`` resumes before it reads done. No ``trst_n`` is needed before the next run.
+The ``MBIST`` register captures busy from the update that starts a run until the run has ended. Busy then falls and done rises together, three or four rising edges of ``tck`` after the end of the run. ``tck`` may be stopped during a run. The TAP then finishes the start handshake when ``tck`` runs again, and the register reads busy for up to five ``tck`` cycles and five clk_pix cycles after ``tck`` resumes before it reads done. No ``trst_n`` is needed before the next run. ``rst_pix_n`` does not reset the start handshake, so a start that the controller has taken never starts a second run, and an update made while ``rst_pix_n`` is asserted starts its run after the release.
 
 Test mode
 ---------

@@ -168,11 +168,11 @@ Clocks and modes
      - 50 ns
      - port ``tck``, asynchronous to both
 
-A line of 512 cycles takes 4.44 us, which is the line time of 2,000 pixels at 225 kHz. It holds 504 valid columns and at least 8 idle cycles. clk_pix must close at the slow corner, 1.08 V and 125 C. The uncertainty is 0.26 ns for setup and 0.05 ns for hold on every clock.
+A line of 512 cycles takes 4.44 us, which is the line time of 2,000 pixels at 225 kHz. It holds 504 valid columns and at least 8 idle cycles after column 503, and gaps inside a line come on top of them. clk_pix must close at the slow corner, 1.08 V and 125 C. The uncertainty is 0.26 ns for setup and 0.05 ns for hold on every clock.
 
 clk_cfg rises with every second rising edge of clk_pix at the block's boundary, and both clocks are defined at their own ports with aligned edges. Paths between them are ordinary synchronous paths of one clk_pix period in either direction and need no synchroniser or exception. Chip integration must keep the skew of the outside divider within the clock uncertainty. A clk_cfg register sees only every second clk_pix cycle. Every single-cycle clk_pix event that a clk_cfg register must take, such as a drop or the end of a BIST run, is therefore held for two clk_pix cycles.
 
-tck is asynchronous to both. The BIST start crosses from tck to clk_pix as a four-phase handshake, so that it works at any ratio of the two clocks and also when tck stops during a run. The TAP raises its start request and holds it until it sees the acknowledge. ``hzd_mbist`` raises the acknowledge when it starts the run and holds it until it sees the request fall. The request crosses to clk_pix through one synchroniser. The acknowledge, the controller's busy state and its done bit cross back to tck through one synchroniser each. The TAP reads busy while its request, the acknowledge or the synchronised busy state is 1, and for one tck cycle after. Busy falls and done rises in the same clk_pix cycle, and their synchronisers can resolve that change one tck cycle apart, so the extra cycle makes the TAP see done before busy falls. The fail and not-tested bits are captured by the TAP only while no run is busy, when they are stable.
+tck is asynchronous to both. The BIST start crosses from tck to clk_pix as a four-phase handshake, so that it works at any ratio of the two clocks and also when tck stops during a run. The TAP raises its start request and holds it until it sees the acknowledge. ``hzd_mbist`` raises the acknowledge when it starts the run and holds it until it sees the request fall. The request crosses to clk_pix through one synchroniser. Both ends of the handshake are reset by ``trst_n`` and not by ``rst_pix_n``, since the TAP can hold a request through a pixel reset while tck is stopped. The acknowledge, the controller's busy state and its done bit cross back to tck through one synchroniser each. The TAP reads busy while its request, the acknowledge or the synchronised busy state is 1, and for one tck cycle after. Busy falls and done rises in the same clk_pix cycle, and their synchronisers can resolve that change one tck cycle apart, so the extra cycle makes the TAP see done before busy falls. The fail and not-tested bits are captured by the TAP only while no run is busy, when they are stable.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +253,11 @@ Resets
 
 Each clock domain has its own reset: ``rst_pix_n`` for clk_pix, ``rst_cfg_n`` for clk_cfg and ``trst_n`` for tck. ``rst_pix_n`` and ``rst_cfg_n`` are asserted asynchronously and released through a two-flop synchroniser in their own domain. No port accepts a transfer while the logic behind it is in reset.
 
-``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control, the master table with its state and the counters. It leaves ``TABLE_DIRTY`` at 1, so the lanes stay silent until software commits a table. Records in the buffer are lost. ``rec_tvalid`` is 0 while the reset is asserted and for the synchroniser delay after. The AXI4-Lite port accepts nothing for the same time, because the registers behind it are in reset. The master table, ``LANE_CTRL`` and the table state are written from clk_cfg but are reset by ``rst_pix_n``, because the lanes and the copy engine that read them are on clk_pix.
+``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control, the master table with its state and the counters. It leaves ``TABLE_DIRTY`` at 1, so the lanes stay silent until software commits a table. Records in the buffer are lost. ``rec_tvalid`` is 0 while the reset is asserted and for the synchroniser delay after. The AXI4-Lite port takes no new request for the same time, because the registers behind it are in reset, but it answers a transfer that it has already taken: the port's handshake state and its read and response registers are not cleared by ``rst_pix_n`` alone, and neither is the enable of the clk_cfg root gate. A BIST run in progress stops, and the BIST start handshake is kept, so that a request that the controller has already taken is not taken again when the TAP still holds it with tck stopped. The master table, ``LANE_CTRL`` and the table state are written from clk_cfg but are reset by ``rst_pix_n``, because the lanes and the copy engine that read them are on clk_pix.
 
-``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves ``LANE_CTRL``, the master table and its state as they are, so the lanes keep running and their records continue. The port's ready and valid outputs fall with the assertion at once, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and the read and response registers are cleared asynchronously. The write handshake behind the port, which sets ``LANE_CTRL`` and the master table, is not cleared asynchronously. It sees the reset through a two-flop clk_cfg synchroniser, so that a write is done whole or not at all. A write that is taken at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` updates its register whole at the next edge, and its response is dropped. A write not taken by then is not done. Software that wrote ``LANE_CTRL`` or the table around a configuration reset therefore reads it back after the reset. No register cleared by ``rst_cfg_n`` reaches a register that it does not clear (DR-13). The assertion of ``rst_cfg_n`` reaches clk_pix through a two-flop synchroniser and stops a table copy in progress within two clk_pix cycles. The lanes that the copy was writing keep ``TABLE_OK`` at 0 and discard their flagged results. When the reset ends, the copy starts again from entry 0 with the unchanged master table, so no lane runs with part of one table and part of another (DR-8). The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is accepted.
+``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves ``LANE_CTRL``, the master table and its state as they are, so the lanes keep running and their records continue. The port's ready and valid outputs fall with the assertion at once, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and the read and response registers are cleared asynchronously. The write handshake behind the port, which sets ``LANE_CTRL`` and the master table, is not cleared asynchronously by ``rst_cfg_n`` alone. It sees the reset through a two-flop clk_cfg synchroniser, so that a write is done whole or not at all, and it is cleared asynchronously only while both resets are asserted. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` may be done whole, although its handshake and response are lost, and a later one is not done. Software that wrote ``LANE_CTRL`` or the table around a configuration reset therefore reads it back after the reset. No register cleared by ``rst_cfg_n`` reaches a register that it does not clear (DR-13). The copy engine does not see ``rst_cfg_n``: the master table and its state do not change under the reset, and table writes are refused while a copy is pending, so a copy in progress runs to its end and a copy due during the reset starts as usual (DR-8). The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is taken with the port's usual latency.
 
-``trst_n`` resets the TAP directly, with no synchroniser, and is timed against tck like the other JTAG inputs. The TAP therefore acts on ``tms`` at the first rising edge of tck after the release, as IEEE 1149.1 requires. It resets the instruction to ``IDCODE`` and nothing else, so a BIST run in progress continues.
+``trst_n`` resets the TAP directly, with no synchroniser, and is timed against tck like the other JTAG inputs. The TAP therefore acts on ``tms`` at the first rising edge of tck after the release, as IEEE 1149.1 requires. It resets the instruction to ``IDCODE`` and the BIST start handshake, through a two-flop synchroniser on the clk_pix side, and nothing else, so a BIST run in progress continues.
 
 Each lane also has its own ``rst_n`` from ``hzd_power_ctrl``, asserted while ``rst_pix_n`` is asserted or the lane's ``RUN`` bit is 0, and released synchronously to clk_pix. A lane reset clears the lane's table and its ``TABLE_OK`` bit and clamps its outputs. Records of that lane already in the merge or the buffer are sent. After the release the lane receives a table copy and waits for a swath start.
 
@@ -266,11 +266,10 @@ Noise table
 
 The master table sits in ``hzd_regfile`` on clk_cfg. The copy engine ``hzd_table_copy`` runs on clk_pix and writes the 22 entries in order 0 to 21 on 22 consecutive cycles over the ``tbl_`` bus of every lane that it serves. A copy is made in three cases:
 
-- after a commit, into every running lane, starting 16 cycles after the next valid column 0 with ``pix_sos`` on any running lane,
-- into a lane that leaves reset, as soon as the engine is free,
-- again from entry 0 when ``rst_cfg_n`` has stopped a copy.
+- after a commit, into every lane that runs when the commit is taken, starting 16 cycles after that lane's own swath start,
+- into a lane that leaves reset, as soon as the engine is free.
 
-The 16-cycle wait lets the last results of the previous swath, including the end-of-line step, pass the threshold stage and the merge input before the table changes. The copy then ends in line 0, and the first results of the new swath come from line 4, so a commit at a swath start costs no result.
+A commit is taken at the first valid column 0 with ``pix_sos`` on any running lane after it. Each lane that runs then is due, and it is copied after its own first swath start from that one on, so that a lane whose stream lags the others keeps its previous swath's results. The 16-cycle wait lets the last results of that lane's previous swath, including the end-of-line step, pass the threshold stage and the merge input before its table changes. Copies go one at a time, into every lane that is due when one starts, so the last lane is served at most about 120 cycles after its swath start. Its copy then ends in line 0, and the first results of its new swath come from line 4, so a commit at a swath start costs no result. ``COMMIT_PENDING`` clears when the last due lane has its table.
 
 No copy starts while ``TABLE_DIRTY`` is 1. A table write while ``COMMIT_PENDING`` or ``COPY_BUSY`` is 1 is refused with SLVERR. A copy therefore always reads a committed table that cannot change under it, and a lane reset during an unfinished edit cannot load a half-edited table (DR-14).
 
@@ -290,7 +289,7 @@ BIST is an offline mode that is started over the TAP. When a start arrives in th
 
 ``hzd_mbist`` runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0) on all 14 SRAMs in parallel, one access per cycle. Every SRAM has 512 words, so the march takes 5,120 cycles, or 44.4 us. Each macro's read data is compared in a collar at the macro, two cycles after the read, and a mismatch sets a sticky fail bit. After the march ``mbist_en`` falls and three idle cycles pass. The line buffers are then stale and the record buffer is empty, and the lanes wait for the next swath start.
 
-The result is one fail bit for each SRAM and one not-tested bit for each lane that was isolated or in reset at any time during the run, since a clamped fail bit reads as a pass (DR-9). Both are reported in ``BIST_RESULT`` and in the TAP's ``MBIST`` register.
+The result is one fail bit for each SRAM and one not-tested bit for each lane that was isolated or in reset at any time from the start request to the end of the run, the drain included, since a clamped fail bit reads as a pass (DR-9). Both are reported in ``BIST_RESULT`` and in the TAP's ``MBIST`` register.
 
 Scan and test mode
 ------------------

@@ -28,5 +28,5 @@ reset-crossing-bad: $(TOP_LANE_VIEWS)/hzd_lane.lef $(TOP_LANE_LIBS)
 	if $(CROSSING_RUN) --work $(CROSSING_BAD) $(CROSSING_BAD)/orfs/results/ihp-sg13g2/hzd_top/base/1_2_yosys.v \
 	  > $(CROSSING_BAD)/report.txt 2>&1; then echo "reset-crossing-bad: the old handshake passed"; exit 1; fi
 	tail -1 $(CROSSING_BAD)/report.txt
-	grep -q '^crossing u_regfile.cfg_awready.* -> u_regfile.lane_run\[0\]' $(CROSSING_BAD)/report.txt
-	grep -q '^crossing u_regfile.cfg_awready.* -> u_regfile.master_table' $(CROSSING_BAD)/report.txt
+	grep -Eq '^crossing u_regfile.(cfg_awready|aw_ready).* -> u_regfile.lane_run\[0\]' $(CROSSING_BAD)/report.txt
+	grep -Eq '^crossing u_regfile.(cfg_awready|aw_ready).* -> u_regfile.master_table' $(CROSSING_BAD)/report.txt

@@ -3,6 +3,7 @@ module hzd_clock_reset (
   input  logic       clk_cfg,
   input  logic       rst_pix_n,
   input  logic       rst_cfg_n,
+  input  logic       trst_n,
   input  logic       scan_en,
   input  logic       test_mode,
 
@@ -19,8 +20,10 @@ module hzd_clock_reset (
   output logic       clk_cfg_gated,
   output logic       rst_pix_sync_n,
   output logic       rst_axi_n,
+  output logic       rst_port_n,
   output logic       axi_live,
-  output logic       cfg_alive,
+  output logic       rst_handshake_n,
+  output logic       rst_bist_start_n,
   output logic       bist_request_pix
 );
 
@@ -29,7 +32,8 @@ module hzd_clock_reset (
   // reset synchronisers
   logic pix_release;
   logic axi_release;
-  logic cfg_release;
+  logic port_release;
+  logic tap_release;
   logic axi_reset_in_n;
 
   assign axi_reset_in_n = rst_cfg_n & rst_pix_n;
@@ -48,32 +52,47 @@ module hzd_clock_reset (
     .q(axi_release)
   );
 
-  // rst_cfg_n is also sampled as data on clk_cfg, by flops that it does not
-  // clear, so that the write handshake that sets LANE_CTRL and the master
+  hzd_sync u_port_reset (
+    .clk(clk_cfg),
+    .rst_n(rst_cfg_n),
+    .d(1'b1),
+    .q(port_release)
+  );
+
+  // rst_cfg_n is also sampled as data on clk_cfg, by flops that no reset
+  // clears, so that the write handshake that sets LANE_CTRL and the master
   // table stops at a clock edge and a write is done whole or not at all (DR-13)
   hzd_sync u_axi_live (
     .clk(clk_cfg),
-    .rst_n(rst_pix_n),
+    .rst_n(1'b1),
     .d(rst_cfg_n),
     .q(axi_live)
   );
 
-  // rst_cfg_n is sampled as data, so that no flop it clears feeds clk_pix logic
-  hzd_sync u_cfg_alive (
+  // the bist start handshake belongs to the tap, so trst_n resets it and
+  // rst_pix_n does not, because the tap may hold a request that the
+  // controller has already taken while tck is stopped
+  hzd_sync u_tap_reset (
     .clk(clk_pix),
-    .rst_n(rst_pix_sync_n),
-    .d(rst_cfg_n),
-    .q(cfg_release)
+    .rst_n(trst_n),
+    .d(1'b1),
+    .q(tap_release)
   );
 
   assign rst_pix_sync_n = test_mode ? rst_pix_n : pix_release;
   assign rst_axi_n = test_mode ? rst_cfg_n : axi_release;
-  assign cfg_alive = test_mode ? rst_cfg_n : cfg_release;
+  assign rst_port_n = test_mode ? rst_cfg_n : port_release;
+  assign rst_bist_start_n = test_mode ? trst_n : tap_release;
+
+  // the port's handshake is cleared only while both resets are asserted, so
+  // that rst_pix_n alone leaves a transfer in flight to its response and
+  // rst_cfg_n alone reaches it only through axi_live
+  assign rst_handshake_n = test_mode ? rst_pix_n : pix_release || axi_live;
 
   // bist start from the tap
   hzd_sync u_bist_request (
     .clk(clk_pix),
-    .rst_n(rst_pix_sync_n),
+    .rst_n(rst_bist_start_n),
     .d(bist_request),
     .q(bist_request_pix)
   );
@@ -109,10 +128,10 @@ module hzd_clock_reset (
     end
   end
 
-  // a configuration reset must not close the gate in mid-cycle, because the
-  // clk_cfg registers that rst_pix_n resets stay live through it
-  always_ff @(posedge clk_cfg or negedge rst_pix_sync_n) begin
-    if (!rst_pix_sync_n) begin
+  // the clk_cfg gate stays open through rst_pix_n alone, so that a transfer
+  // in flight is clocked to its response
+  always_ff @(posedge clk_cfg or negedge rst_handshake_n) begin
+    if (!rst_handshake_n) begin
       cfg_enable <= 1'b0;
     end else begin
       cfg_enable <= register_cfg_wake;

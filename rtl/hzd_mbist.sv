@@ -1,6 +1,7 @@
 module hzd_mbist (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_start_n,
 
   input  logic            request,
   output logic            wake,
@@ -51,8 +52,9 @@ module hzd_mbist (
   logic [8:0] address;
   logic       start;
   logic       finishing;
+  logic       live;
 
-  assign start = request && !started && !busy;
+  assign start = live && request && !started && !busy;
   assign wake = busy || request != started;
   assign finishing = state == DISABLED && wait_count == SETTLE_CYCLES - 6'd1;
 
@@ -161,9 +163,19 @@ module hzd_mbist (
     end
   end
 
-  // acknowledge to the tap, held until its request falls
+  // no start while rst_n holds the sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  // acknowledge to the tap, held until its request falls; rst_n leaves it
+  // alone, so a request that is already taken never starts a second run
+  always_ff @(posedge clk or negedge rst_start_n) begin
+    if (!rst_start_n) begin
       started <= 1'b0;
     end else if (start) begin
       started <= 1'b1;

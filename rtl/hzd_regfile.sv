@@ -3,7 +3,9 @@ module hzd_regfile (
   input  logic             clk_cfg_free,
   input  logic             clk_pix,
   input  logic             rst_axi_n,
+  input  logic             rst_port_n,
   input  logic             axi_live,
+  input  logic             rst_handshake_n,
   input  logic             rst_pix_n,
 
   input  logic             cfg_awvalid,
@@ -82,28 +84,38 @@ module hzd_regfile (
   logic [11:0] write_data;
   logic [1:0]  write_strobe;
   logic [3:0]  drop_clear_request;
+  logic        pix_live;
+
+  // no request is taken while rst_pix_n holds the registers behind the port
+  always_ff @(posedge clk_cfg_free or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
+      pix_live <= 1'b0;
+    end else begin
+      pix_live <= 1'b1;
+    end
+  end
 
   // ready rises only in the cycle after a request is seen, so the root gate
   // has opened by the handshake edge, and a read presented with a write wins;
   // no request is taken once the synchronised rst_cfg_n has reached clk_cfg
-  assign raise_read = axi_live && cfg_arvalid && !ar_ready && !r_valid;
-  assign raise_write = axi_live && cfg_awvalid && cfg_wvalid && !aw_ready && !b_valid && !raise_read;
+  assign raise_read = axi_live && pix_live && cfg_arvalid && !ar_ready && !r_valid;
+  assign raise_write = axi_live && pix_live && cfg_awvalid && cfg_wvalid && !aw_ready && !b_valid && !raise_read;
 
   // the port's handshake outputs fall at once with rst_cfg_n, as AXI4-Lite
   // asks of a port in reset, while the state behind them runs to a clock edge
-  assign cfg_arready = ar_ready && rst_axi_n;
-  assign cfg_rvalid = r_valid && rst_axi_n;
-  assign cfg_awready = aw_ready && rst_axi_n;
-  assign cfg_wready = aw_ready && rst_axi_n;
-  assign cfg_bvalid = b_valid && rst_axi_n;
+  assign cfg_arready = ar_ready && rst_port_n;
+  assign cfg_rvalid = r_valid && rst_port_n;
+  assign cfg_awready = aw_ready && rst_port_n;
+  assign cfg_wready = aw_ready && rst_port_n;
+  assign cfg_bvalid = b_valid && rst_port_n;
 
   assign cfg_wake = (cfg_awvalid && cfg_wvalid) || cfg_arvalid || ar_ready || r_valid || aw_ready || b_valid || write_busy || drop_clear_request != '0;
 
   // the handshake state feeds LANE_CTRL and the master table, so rst_cfg_n
   // clears it only through its clk_cfg synchroniser, never asynchronously:
   // a write accepted before axi_live falls completes at the next edge
-  always_ff @(posedge clk_cfg or negedge rst_pix_n) begin
-    if (!rst_pix_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_handshake_n) begin
+    if (!rst_handshake_n) begin
       ar_ready <= 1'b0;
       aw_ready <= 1'b0;
       r_valid <= 1'b0;
@@ -166,8 +178,8 @@ module hzd_regfile (
   assign commit_write = aw_ready && write_address == TABLE_CMD && write_strobe[0] && write_data[0];
   assign irq_clear_write = aw_ready && write_address == IRQ_STATUS && write_strobe[0];
 
-  always_ff @(posedge clk_cfg or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       cfg_bresp <= OKAY;
     end else if (aw_ready) begin
       cfg_bresp <= write_refused ? SLVERR : OKAY;
@@ -335,8 +347,8 @@ module hzd_regfile (
     endcase
   end
 
-  always_ff @(posedge clk_cfg or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_port_n) begin
+    if (!rst_port_n) begin
       cfg_rdata <= '0;
       cfg_rresp <= OKAY;
     end else if (ar_ready) begin

@@ -1,7 +1,6 @@
 module hzd_table_copy (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        cfg_alive,
 
   input  logic [3:0]  lane_running,
   input  logic [3:0]  pix_valid,
@@ -28,62 +27,79 @@ module hzd_table_copy (
   // TABLE_OK rises 8 cycles after the last write, while the index runs on
   localparam logic [4:0] FINAL_INDEX = LAST_ENTRY + 5'd8;
 
-  // the first write goes out 16 cycles after the swath start pixel, once the
-  // previous swath's last results have left the lanes
+  // a lane's first write goes out 16 cycles after its own swath start pixel,
+  // once its previous swath's last results have left it
   localparam logic [3:0] COMMIT_DELAY = 4'd12;
 
-  // swath start on a running lane
-  logic swath_start;
+  // swath start of each running lane
+  logic [3:0] lane_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      swath_start <= 1'b0;
+      lane_start <= '0;
     end else begin
-      swath_start <= |(pix_valid & pix_sol & pix_sos & lane_running);
+      lane_start <= pix_valid & pix_sol & pix_sos & lane_running;
     end
   end
 
   // copy state
-  logic [3:0] commit_wait;
-  logic       commit_armed;
-  logic       copy_active;
-  logic       copy_commit;
-  logic [3:0] copy_target;
-  logic [3:0] reload_lanes;
-  logic       copy_start;
-  logic       writing;
+  logic            commit_take;
+  logic [3:0]      commit_due;
+  logic [3:0]      commit_ready;
+  logic [3:0][3:0] commit_wait;
+  logic            copy_active;
+  logic            copy_commit;
+  logic [3:0]      copy_target;
+  logic [3:0]      reload_lanes;
+  logic            copy_start;
+  logic            writing;
 
   assign reload_lanes = lane_running & ~table_ok;
-  assign commit_taken = commit_wait != '0 || commit_armed || copy_commit;
+  assign commit_take = commit_request && !commit_taken && lane_start != '0;
+  assign commit_taken = commit_due != '0 || copy_commit;
   assign copy_busy = copy_active;
   assign writing = copy_active && table_index <= LAST_ENTRY;
 
-  // a commit takes over a running reload, since both write the same table,
-  // and no copy starts while a register write is in flight, so that a table
-  // write and a copy start never meet on one edge
-  assign copy_start = cfg_alive && !table_dirty && !write_busy && ((commit_armed && !copy_commit) || (!copy_active && reload_lanes != '0));
+  // copies go one at a time, and none starts while a register write is in
+  // flight, so that a table write and a copy start never meet on one edge
+  assign copy_start = !copy_active && !table_dirty && !write_busy && (commit_ready != '0 || reload_lanes != '0);
 
+  // a commit is taken at the first swath start after it, and each lane that
+  // runs then is copied after its own swath start, however far the lanes lag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit_due <= '0;
+      commit_ready <= '0;
       commit_wait <= '0;
-      commit_armed <= 1'b0;
     end else begin
-      if (swath_start && commit_request && !commit_taken) begin
-        commit_wait <= COMMIT_DELAY;
-      end else if (commit_wait != '0) begin
-        commit_wait <= commit_wait - 4'd1;
-      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!lane_running[lane]) begin
+          commit_due[lane] <= 1'b0;
+          commit_ready[lane] <= 1'b0;
+          commit_wait[lane] <= '0;
+        end else begin
+          if (commit_take) begin
+            commit_due[lane] <= 1'b1;
+          end else if (copy_start && commit_ready[lane]) begin
+            commit_due[lane] <= 1'b0;
+          end
 
-      if (commit_wait == 4'd1) begin
-        commit_armed <= 1'b1;
-      end else if (copy_start) begin
-        commit_armed <= 1'b0;
+          if ((commit_take || commit_due[lane]) && lane_start[lane] && commit_wait[lane] == '0 && !commit_ready[lane]) begin
+            commit_wait[lane] <= COMMIT_DELAY;
+          end else if (commit_wait[lane] != '0) begin
+            commit_wait[lane] <= commit_wait[lane] - 4'd1;
+          end
+
+          if (commit_wait[lane] == 4'd1) begin
+            commit_ready[lane] <= 1'b1;
+          end else if (copy_start) begin
+            commit_ready[lane] <= 1'b0;
+          end
+        end
       end
     end
   end
 
-  // a configuration reset sends a copy back to entry 0 while it is still
-  // writing, and a copy whose last entry is out runs to its end
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_active <= 1'b0;
@@ -93,16 +109,14 @@ module hzd_table_copy (
     end else begin
       if (copy_start) begin
         copy_active <= 1'b1;
-        copy_commit <= commit_armed;
-        copy_target <= commit_armed ? lane_running : reload_lanes;
+        copy_commit <= commit_ready != '0;
+        copy_target <= commit_ready | reload_lanes;
         table_index <= '0;
       end else if (copy_active) begin
         copy_target <= copy_target & lane_running;
         if (table_index == FINAL_INDEX) begin
           copy_active <= 1'b0;
           copy_commit <= 1'b0;
-          table_index <= '0;
-        end else if (writing && !cfg_alive) begin
           table_index <= '0;
         end else begin
           table_index <= table_index + 5'd1;
@@ -118,11 +132,7 @@ module hzd_table_copy (
       tbl_addr <= '0;
       tbl_data <= '0;
     end else begin
-      if (writing && cfg_alive) begin
-        tbl_wr <= copy_target & lane_running;
-      end else begin
-        tbl_wr <= '0;
-      end
+      tbl_wr <= writing ? copy_target & lane_running : 4'd0;
       tbl_addr <= table_index;
       tbl_data <= table_word;
     end
@@ -136,7 +146,7 @@ module hzd_table_copy (
       for (int lane = 0; lane < 4; lane++) begin
         if (!lane_running[lane]) begin
           table_ok[lane] <= 1'b0;
-        end else if (writing && cfg_alive && table_index == '0 && copy_target[lane]) begin
+        end else if (writing && table_index == '0 && copy_target[lane]) begin
           table_ok[lane] <= 1'b0;
         end else if (copy_active && table_index == FINAL_INDEX && copy_target[lane]) begin
           table_ok[lane] <= 1'b1;

@@ -74,8 +74,10 @@ module hzd_top (
   logic clk_cfg_gated;
   logic rst_pix_sync_n;
   logic rst_axi_n;
+  logic rst_port_n;
   logic axi_live;
-  logic cfg_alive;
+  logic rst_handshake_n;
+  logic rst_bist_start_n;
 
   // pixel ports by lane
   logic [3:0]      pix_valid;
@@ -180,6 +182,7 @@ module hzd_top (
     .clk_cfg(clk_cfg),
     .rst_pix_n(rst_pix_n),
     .rst_cfg_n(rst_cfg_n),
+    .trst_n(trst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .pix_valid(pix_valid),
@@ -194,8 +197,10 @@ module hzd_top (
     .clk_cfg_gated(clk_cfg_gated),
     .rst_pix_sync_n(rst_pix_sync_n),
     .rst_axi_n(rst_axi_n),
+    .rst_port_n(rst_port_n),
     .axi_live(axi_live),
-    .cfg_alive(cfg_alive),
+    .rst_handshake_n(rst_handshake_n),
+    .rst_bist_start_n(rst_bist_start_n),
     .bist_request_pix(bist_request_pix)
   );
 
@@ -204,7 +209,9 @@ module hzd_top (
     .clk_cfg_free(clk_cfg),
     .clk_pix(clk_pix_gated),
     .rst_axi_n(rst_axi_n),
+    .rst_port_n(rst_port_n),
     .axi_live(axi_live),
+    .rst_handshake_n(rst_handshake_n),
     .rst_pix_n(rst_pix_sync_n),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
@@ -264,7 +271,6 @@ module hzd_top (
   hzd_table_copy u_table_copy (
     .clk(clk_pix),
     .rst_n(rst_pix_sync_n),
-    .cfg_alive(cfg_alive),
     .lane_running(lane_running),
     .pix_valid(lane_pix_valid),
     .pix_sol(pix_sol),
@@ -285,6 +291,7 @@ module hzd_top (
   hzd_mbist u_mbist (
     .clk(clk_pix_gated),
     .rst_n(rst_pix_sync_n),
+    .rst_start_n(rst_bist_start_n),
     .request(bist_request_pix),
     .wake(bist_wake),
     .merge_idle(merge_idle),

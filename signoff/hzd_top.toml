@@ -81,14 +81,20 @@ reason = "every record is a packet of its own, so rec_tlast is 1 on every transf
 [[crossing]]
 scheme = "reset"
 from = ["rst_pix_n"]
-to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_axi_live.meta", "u_clock_reset.u_axi_live.q"]
+to = ["u_clock_reset.u_pix_reset.meta", "u_clock_reset.u_pix_reset.q", "u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q"]
 reason = "rst_pix_n is asserted asynchronously and released through two-stage reset synchronisers in clk_pix"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_cfg_alive.meta", "u_clock_reset.u_axi_live.meta"]
-reason = "rst_cfg_n is asserted asynchronously and released through a two-stage reset synchroniser, and its state reaches clk_pix and the AXI write handshake through two-stage synchronisers"
+to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_port_reset.meta", "u_clock_reset.u_port_reset.q", "u_clock_reset.u_axi_live.meta"]
+reason = "rst_cfg_n is asserted asynchronously and released through two-stage reset synchronisers, and its state reaches the AXI write handshake through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_clock_reset.u_tap_reset.meta", "u_clock_reset.u_tap_reset.q"]
+reason = "trst_n clears the BIST start handshake on the clk_pix side through a two-stage reset synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
