@@ -51,7 +51,7 @@ Each row is a fault shown by working a concrete case through the design, with it
      - ``rst_cfg_n`` asserted at entry 10 of 22 of a copy leaves a lane with ten new and twelve reset entries, and no copy follows.
      - serious
      - ``rst_cfg_n`` does not reach the copy engine, the master table or its state, and table writes are refused while a copy is pending, so a copy runs to its end through the reset with an unchanging table.
-     - cfg_reset
+     - cfg_reset; ``hzd_fault_tb`` cfg_copy
    * - DR-9
      - BIST with the lanes isolated reads the clamped ``mbist_fail`` as 0, so 12 unpowered SRAMs pass.
      - minor
@@ -76,7 +76,7 @@ Each row is a fault shown by working a concrete case through the design, with it
      - ``rst_cfg_n`` asserted near the end of a copy could leave a lane with a mixed table, and registers that it clears asynchronously could go metastable in the clk_pix logic that reads them.
      - serious
      - The master table and its state are not reset by ``rst_cfg_n``, no register that it clears is read on clk_pix, and the copy engine does not see it. The write handshake, which feeds ``LANE_CTRL`` and the master table, sees ``rst_cfg_n`` only through a two-flop clk_cfg synchroniser, so a write is done whole or not at all, and it is cleared asynchronously only while both resets are asserted, so that ``rst_pix_n`` alone leaves a transfer in flight to its response. The port's outputs are gated low with ``rst_cfg_n``, and its read and response registers are cleared by ``rst_cfg_n`` alone. A structural check of the top's synthesized netlist finds no path from a register that ``rst_cfg_n`` clears to one that it does not clear, and fails on the netlist of the frozen RTL.
-     - cfg_reset, ``make reset-crossing``
+     - cfg_reset, ``make reset-crossing``; ``hzd_fault_tb`` port_reset
    * - DR-14
      - A lane reset during an uncommitted table edit would load the half-edited master table into that lane.
      - serious
@@ -101,7 +101,7 @@ Each row is a fault shown by working a concrete case through the design, with it
      - ``tck`` stopped for a whole BIST run leaves the TAP's start request up, because the TAP never sees the run in progress, and the ``MBIST`` register reads busy and refuses every start until ``trst_n``.
      - serious
      - The start is a four-phase handshake. The BIST controller holds its acknowledge while it sees the request, the TAP drops the request when it sees the acknowledge, and the TAP's busy comes from the request, the acknowledge and a synchronised copy of the controller's busy state. Both ends of the handshake are reset by ``trst_n``, not by ``rst_pix_n``, so a request that the controller has taken is never taken again after a pixel reset.
-     - bist
+     - bist; ``hzd_fault_tb`` bist_reset
    * - DR-19
      - At the fast corner the top's hold slack was +0.002 ns from ``u_record_buffer.level[8]`` (clk_pix) to ``u_regfile.cfg_rdata[24]`` (clk_cfg). The clk_cfg registers trail the top's clk_pix registers, and that lag holds the clk_cfg to clk_pix paths, from the master table and ``LANE_CTRL`` into the copy engine and the power controller, at +0.128 ns; balanced to one target, those would fail hold by about 0.16 ns in every mode.
      - serious

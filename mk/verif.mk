@@ -16,7 +16,7 @@ VERIF_MODELS := \
 VERIF_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERIF_BENCH := tb/hzd_tb.sv $(wildcard tb/*.svh)
 
-.PHONY: cases bench probe
+.PHONY: cases bench probe faults
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -59,6 +59,27 @@ probe: $(VERIF_BUILD)/probe/hzd_probe_tb
 	  $< $$(echo +test=$$run | sed 's/:/ +/g') +period_ns=$(VERIF_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  printf '%-32s %s\n' $$run "$$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# extra bench for the top-level reset and table-copy faults, with the lanes' streams apart
+VERIF_FAULT_RUNS ?= port_reset bist_reset lane_lag cfg_copy
+
+$(VERIF_BUILD)/faults/hzd_fault_tb: $(VERIF_RTL) tb/hzd_fault_tb.sv $(wildcard tb/*.svh) design.json
+	mkdir -p $(VERIF_BUILD)/faults
+	verilator --binary --timing -j $(VERIF_THREADS) --output-split-cfuncs 1000 --output-groups $(VERIF_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  -Itb --top-module hzd_fault_tb --Mdir $(VERIF_BUILD)/faults/obj -o ../hzd_fault_tb \
+	  $(VERIF_MODELS) $(VERIF_RTL) tb/hzd_fault_tb.sv > $(VERIF_BUILD)/faults/build.log 2>&1 || (tail -20 $(VERIF_BUILD)/faults/build.log; false)
+
+faults: $(VERIF_BUILD)/faults/hzd_fault_tb
+	@failed=0; \
+	for run in $(VERIF_FAULT_RUNS); do \
+	  $< +test=$$run +period_ns=$(VERIF_PERIOD_NS) > $(VERIF_BUILD)/faults/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(VERIF_BUILD)/faults/$$run.log | tail -1); \
+	  printf '%-14s %s\n' $$run "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

@@ -331,6 +331,63 @@ def bist_case(rng):
     return case
 
 
+def lone_flag_table():
+    """Only a centre with no gradient and a mean sum above 0 can be flagged, and only by NOISE4."""
+    noise = [4095] * 16
+    noise[4] = 0
+    return Table(noise=noise, mean_t=[0, 4095, 4095], grad_t=[0, 4095, 4095])
+
+
+def with_noise(table, entry, value):
+    noise = list(table.noise)
+    noise[entry] = value
+    return Table(noise=noise, mean_t=list(table.mean_t), grad_t=list(table.grad_t))
+
+
+def lane_commit_case(rng):
+    """Image 0 flags lane 1's centre line 3 up to its last column, image 1 has lone flags spread over the lanes.
+
+    Tables 2 and 3 change one entry that no result of their image uses, so a commit between swaths keeps every
+    record the same.
+    """
+    case = Case()
+
+    # lanes 0, 2 and 3 flag before lane 1's first centre, so no two lanes meet at the merge
+    tail = [flat_lane(6, 100) for _ in range(LANES)]
+    for x in range(440, LINE_COLUMNS):
+        tail[1].test[4][x] = 255
+    for lane, x in ((0, 390), (2, 405), (3, 420)):
+        tail[lane].test[4][x] = 255
+
+    lone = [flat_lane(9, 100) for _ in range(LANES)]
+    flags = set()
+    for y in range(2, 7):
+        for k, x in enumerate(range(2 + 2 * (y - 2) % 6, model.LAST_CENTRE + 1, 6)):
+            lane = (k + y) % LANES
+            lone[lane].test[y][x] = 255
+            lone[lane].refa[y][x] = 200
+            lone[lane].refb[y][x] = 200
+            flags.add((lane, y, x))
+
+    case.images += [tail, lone]
+    case.tables += [Table(), lone_flag_table(), with_noise(lone_flag_table(), 9, 0x5A5), with_noise(Table(), 9, 0x5A5)]
+    case.sets += [(0, 0), (1, 1)]
+    case.evaluate()
+
+    for set_index, other in ((0, 3), (1, 2)):
+        image = case.images[case.sets[set_index][0]]
+        if [model.lane_records(lane, image[lane], case.tables[other]) for lane in range(LANES)] != \
+                case.lane_records(set_index):
+            raise SystemExit(f"lane_commit table {other} changes a record of set {set_index}")
+    if count(case, 0, 1, [3]) != 63 or any(count(case, 0, lane) != 3 for lane in (0, 2, 3)):
+        raise SystemExit(f"lane_commit tail image gives {[count(case, 0, lane) for lane in range(LANES)]} records")
+    found = {(lane, res.line, res.column) for lane in range(LANES) for res in case.flagged(1)[lane]}
+    if found != flags:
+        raise SystemExit(f"lane_commit lone flags give {len(found)} results for {len(flags)} flags")
+    check_merge(case, 1, largest=1)
+    return case
+
+
 CASES = {
     "workload": (workload_case, 11),
     "latency": (latency_case, 12),
@@ -341,6 +398,7 @@ CASES = {
     "cfg_reset": (cfg_reset_case, 17),
     "pix_reset": (pix_reset_case, 18),
     "bist": (bist_case, 19),
+    "lane_commit": (lane_commit_case, 20),
 }
 
 

@@ -49,6 +49,15 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sram_fault +sram=2 +stuck=0", "+test=sram_fault +sram=2 +stuck=1", "+test=sram_fault +sram=7 +stuck=0", "+test=sram_fault +sram=12 +stuck=0", "+test=sram_fault +sram=12 +stuck=1", "+test=gate_drain", "+test=tck_stopped"]
 
+# the main bench is locked, so the tests of the reset and table-copy faults found after release 1.2
+# stand in a bench of their own, whose harness can drive the lanes' streams apart
+[[extra_bench]]
+top = "hzd_fault_tb"
+files = ["tb/hzd_fault_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=port_reset", "+test=bist_reset", "+test=lane_lag", "+test=cfg_copy"]
+
 # release 1.1: the outline from measured power, about 3,280 um wide at the column's height
 # (the specification's section on trunk widths); the locked goal of 10,555,000 stays beside it
 [[goal]]
