@@ -391,7 +391,7 @@ Each lane has four chains and the top five of its own, each within one power dom
      - clk_cfg
      - 360
 
-The lengths are those of the final netlists, each measured by the scan shift simulation and equal to the flow's record (release run). Chains shift one bit per clock at 25 MHz, with clk_pix and clk_cfg in phase, ``scan_en`` and ``test_mode`` held at 1 for the whole shift, and VDD_LANE on. With ``test_mode`` at 1 every clock gate is open while ``scan_en`` is 1, the reset synchronisers are bypassed, every lane's ``rst_n`` follows ``rst_pix_n`` and lane isolation is released, so the lane chains reach ``scan_out`` through the clamps. The TAP's registers are not scanned and the SRAMs are covered by BIST. Only shift is constrained, and no mode times a capture with ``scan_en`` at 0 and ``test_mode`` at 1.
+The lengths are those of the final netlists, each measured by the scan shift simulation and equal to the flow's record (release run). Chains shift one bit per clock at 25 MHz, with clk_pix and clk_cfg in phase, ``scan_en`` and ``test_mode`` held at 1 for the whole shift, and VDD_LANE on. With ``test_mode`` at 1 every clock gate is open while ``scan_en`` is 1, the reset synchronisers are bypassed, the clk_pix side of the BIST start handshake and every lane's ``rst_n`` follow ``rst_pix_n`` and lane isolation is released, so the lane chains reach ``scan_out`` through the clamps. The TAP's registers are not scanned and the SRAMs are covered by BIST. Only shift is constrained, and no mode times a capture with ``scan_en`` at 0 and ``test_mode`` at 1.
 
 Memory BIST
 ~~~~~~~~~~~

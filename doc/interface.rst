@@ -419,4 +419,4 @@ The ``MBIST`` register captures busy from the update that starts a run until the
 Test mode
 ---------
 
-With ``test_mode`` at 1, every clock gate is open through its test enable while ``scan_en`` is 1, the reset synchronisers are bypassed so that the resets follow ``rst_pix_n`` and ``rst_cfg_n`` directly, every lane's ``rst_n`` follows the bypassed ``rst_pix_n``, and lane isolation is released. Each chain shifts one bit per clock while ``scan_en`` is 1.
+With ``test_mode`` at 1, every clock gate is open through its test enable while ``scan_en`` is 1, the reset synchronisers are bypassed so that the resets follow ``rst_pix_n`` and ``rst_cfg_n`` directly, the clk_pix side of the BIST start handshake included, so ``trst_n`` may be held low for the shift, every lane's ``rst_n`` follows the bypassed ``rst_pix_n``, and lane isolation is released. Each chain shifts one bit per clock while ``scan_en`` is 1.

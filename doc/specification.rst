@@ -298,7 +298,7 @@ Scan is inserted after synthesis. Every chain stays within one power domain and 
 
 Four chains of about 700 flops hold about 2,800 flops in a lane, and the same in the top. The lane's flop count grows with DIFF_COLS through its windows and search stages. A count above that capacity needs longer chains or more scan ports, so it is checked at the first synthesis together with DIFF_COLS.
 
-With ``test_mode`` at 1, every clock gate is open through its test enable while ``scan_en`` is 1, and the reset synchronisers are bypassed. Every lane's ``rst_n`` follows the bypassed ``rst_pix_n`` instead of the scanned lane sequencer, because a 0 shifting through the sequencer would otherwise clear the lane in the middle of a shift (DR-6). Lane isolation is released, so that the lane chains reach the top's ``scan_out`` through the clamps. The scan shift simulation shifts every chain through the top's final netlist with the partitions' final netlists.
+With ``test_mode`` at 1, every clock gate is open through its test enable while ``scan_en`` is 1, and the reset synchronisers are bypassed. The clk_pix side of the BIST start handshake then follows ``rst_pix_n`` instead of ``trst_n``, which keeps the TAP in reset through a shift. Every lane's ``rst_n`` follows the bypassed ``rst_pix_n`` instead of the scanned lane sequencer, because a 0 shifting through the sequencer would otherwise clear the lane in the middle of a shift (DR-6). Lane isolation is released, so that the lane chains reach the top's ``scan_out`` through the clamps. The scan shift simulation shifts every chain through the top's final netlist with the partitions' final netlists.
 
 Power intent
 ------------

@@ -71,10 +71,15 @@ module hzd_clock_reset (
 
   // the bist start handshake belongs to the tap, so trst_n resets it and
   // rst_pix_n does not, because the tap may hold a request that the
-  // controller has already taken while tck is stopped
+  // controller has already taken while tck is stopped; scan holds trst_n
+  // low, so test mode gives these clk_pix flops rst_pix_n instead
+  logic tap_reset_in_n;
+
+  assign tap_reset_in_n = test_mode ? rst_pix_n : trst_n;
+
   hzd_sync u_tap_reset (
     .clk(clk_pix),
-    .rst_n(trst_n),
+    .rst_n(tap_reset_in_n),
     .d(1'b1),
     .q(tap_release)
   );
@@ -82,7 +87,7 @@ module hzd_clock_reset (
   assign rst_pix_sync_n = test_mode ? rst_pix_n : pix_release;
   assign rst_axi_n = test_mode ? rst_cfg_n : axi_release;
   assign rst_port_n = test_mode ? rst_cfg_n : port_release;
-  assign rst_bist_start_n = test_mode ? trst_n : tap_release;
+  assign rst_bist_start_n = test_mode ? rst_pix_n : tap_release;
 
   // the port's handshake is cleared only while both resets are asserted, so
   // that rst_pix_n alone leaves a transfer in flight to its response and

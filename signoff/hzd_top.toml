@@ -99,15 +99,6 @@ from = ["rst_cfg_n"]
 to = ["u_clock_reset.u_axi_reset.meta", "u_clock_reset.u_axi_reset.q", "u_clock_reset.u_port_reset.meta", "u_clock_reset.u_port_reset.q", "u_clock_reset.u_axi_live.meta"]
 reason = "rst_cfg_n is asserted asynchronously and released through two-stage reset synchronisers, and its state reaches the AXI write handshake through a two-stage synchroniser"
 
-# in shift the test mode takes trst_n past its synchroniser to the handshake's clk_pix flops, so that
-# scan controls their clear
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_clock_reset.u_bist_request.meta", "u_clock_reset.u_bist_request.q", "u_mbist.started"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchroniser of the BIST start handshake, and trst_n is held inactive through the shift"
-
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]

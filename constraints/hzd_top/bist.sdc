@@ -95,3 +95,6 @@ set_max_delay 8.68 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks tck]
+# trst_n reaches clk_pix only at the clear of the bist handshake's reset synchroniser, which releases
+# it on clk_pix, so it is bounded to its budget outside the block plus one clk_pix period
+set_max_delay 28.68 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk_pix]

@@ -64,6 +64,26 @@ foreach line [split $slews \n] {
   puts "post-route repair: slew at $name, driver [$driver getName] now [lindex $sizes [expr {$index + 1}]]"
 }
 
+# a macro output whose extracted load is over its limit gets a buffer at its pin, since the macro
+# cannot be sized and repair_design judges the routed nets on wire load models; release 1.3's first
+# layout left a record sram data pin at 65.4 fF against its 64 fF
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set caps [sta::redirect_string_end]
+set buffered 0
+foreach line [split $caps \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  if {![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $name]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name cap_$::env(ECO_OUTPUT)_$buffered -net_name cap_$::env(ECO_OUTPUT)_$buffered
+  puts "post-route repair: capacitance at $name, buffer cap_$::env(ECO_OUTPUT)_$buffered at its pin"
+  incr buffered
+}
+
 # setup and hold on the extracted layout, hold with scan enable free as before
 # pin swaps and removals would leave wires on the wrong pins
 # hold is repaired to 0.06 ns, since the reroute and the final extraction moved release 1.0's
@@ -80,6 +100,46 @@ report_cross_hold "post-route repair"
 mend_hold hold_cross 0.10 "" clk_pix clk_cfg
 report_cross_hold "post-route repair"
 set_case_analysis 0 [get_ports scan_en]
+
+# each gate on a partition's output net gets a diode beside it unless one stands within 10 um, as
+# the partitions' loads did at global routing, since hold buffers added since then have none and the
+# antenna repair's own diodes can land far from them: in release 1.3's first layout one stood 80 um
+# from a hold buffer whose input wire on Metal2 reached a ratio of 417
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set near [expr {10 * [$block getDbUnitsPerMicron]}]
+set diodes 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "hzd_lane"} continue
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    set guards {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $lane && [[$load getInst] getMaster] eq $diode_master} {
+        lappend guards [[$load getInst] getLocation]
+      }
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $lane || ![$load isInputSignal] || [$inst getMaster] eq $diode_master} continue
+      lassign [$inst getLocation] x y
+      set guarded 0
+      foreach place $guards {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $near} {
+          set guarded 1
+        }
+      }
+      if {$guarded} continue
+      set diode [odb::dbInst_create $block $diode_master antenna_$::env(ECO_OUTPUT)_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "post-route repair: $diodes diodes beside gates on the partitions' outputs"
+global_connect
 detailed_placement
 check_placement -verbose
 

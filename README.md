@@ -116,6 +116,7 @@ Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect 
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the bench in Verilator |
+| `make probe`, `make faults` | run the extra benches in Verilator: the probes that plant SRAM faults and watch the root gates, and the tests of the top-level reset and table-copy faults found after release 1.2 |
 | `make lane-place`, `make lane-final`, `make lane-views` | lane through placement, to GDS, and its LEF and Liberty views |
 | `make top-place` and later stages | the top with the lanes as macros |
 | `make top-final`, `make top-views` | the top to GDS, and its LEF and Liberty views |
@@ -142,7 +143,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 | `doc/` | specification, interface manual, design review table |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | Python reference model and case generator |
-| `tb/`, `tests/cases/` | the top-level bench, held in the lock with the pending list `tb/pending`, and its generated cases |
+| `tb/`, `tests/cases/` | the top-level bench, held in the lock with the pending list `tb/pending`, the extra benches `hzd_probe_tb` (locked) and `hzd_fault_tb`, and the generated cases |
 | `tests/checks/` | benches of the own checks |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
