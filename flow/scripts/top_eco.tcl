@@ -91,13 +91,14 @@ foreach line [split $caps \n] {
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.06 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-mend_hold hold_eco 0.06 ""
+# each round names its delay cells after its output, since the second round met the first's names
+mend_hold hold_eco_$::env(ECO_OUTPUT) 0.06 ""
 # the clk_cfg tree trails the top's clk_pix registers, which holds the clk_cfg to clk_pix paths
 # (design review DR-19), so the clk_pix to clk_cfg endpoints, with about 1.9 ns of setup slack,
 # get delay cells up to 0.10 ns, so that the 0.04 ns margin outlasts the reroute and the
 # final extraction, which took up to 0.04 ns from them in release 1.0
 report_cross_hold "post-route repair"
-mend_hold hold_cross 0.10 "" clk_pix clk_cfg
+mend_hold hold_cross_$::env(ECO_OUTPUT) 0.10 "" clk_pix clk_cfg
 report_cross_hold "post-route repair"
 set_case_analysis 0 [get_ports scan_en]
 
