@@ -3,7 +3,7 @@ Hazebrouck-D2D integration
 
 ``hzd_top`` is placed in the chip as one hard block in IHP SG13G2. It holds the four lane partitions ``hzd_lane`` on the switched supply VDD_LANE and the register file, merge, record buffer, memory BIST controller and TAP on VDD_AON, and it runs at 115.2 MHz. Port and register behaviour is defined in the interface manual and the design in the specification. Each figure measured on the layout names the run that made it, and the runs are listed under Runs.
 
-These notes describe release 1.2 (commit c07f537). Its top has the outline, supply trunks and taps of release 1.1 (commit ac87d3c), which narrowed release 1.0's (commit 61994d5); release 1.2 adds antenna values to the abstracts and repairs the top's antennas with room for the wire inside the macros (run record of the antenna repair). The partition's layout, the ports, their sides and the constraints are those of release 1.0. Figures marked (release run) come from the release run of 1.2, and figures of earlier releases are named as such.
+These notes describe release 1.2 (commit c07f537). Its top has the outline, supply trunks and taps of release 1.1 (commit ac87d3c), which narrowed release 1.0's (commit 61994d5); release 1.2 adds antenna values to the abstracts and repairs the top's antennas with room for the wire inside the macros (run record of the antenna repair). The partition's layout, the ports, their sides and the constraints are those of release 1.0. Figures marked (release run) come from the release run of 1.2, and figures of earlier releases are named as such. The behaviour described under Resets and in the interface manual is that of the RTL with the mends of commit 807fc2d, whose top has not yet passed sign-off (run record of the mended top's layout); release 1.2's layout is of the RTL before them.
 
 Outline and pins
 ----------------

@@ -213,6 +213,15 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - die 2,988.80 x 2,744.28 um (8.202 mm2), 77.6%; drops 0.435%, 0.200%, 0.429%
      - release_1_2, antenna_repair
+   * - ``make signoff`` of d91dabb from a clean clone, the mended top (RTL of 807fc2d)
+     - GDS and views; partition SIGNOFF PASS with ``--record`` and ``--release``; top SIGNOFF FAIL in clocks and electrical; every own check passed
+     - +0.277 ns (sign-off)
+     - 0
+     - +0.063 ns (sign-off, every mode)
+     - 0
+     - 0, LVS clean
+     - die 8.207 mm2, 77.7%; drop 0.435%
+     - top_mended, top_faults
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

@@ -93,4 +93,4 @@ Results
      - not run
      - PASS
 
-The four runs of ``hzd_fault_tb`` take 1.3 s together (0.24, 0.34, 0.34 and 0.39 s). ``make test`` passed on a clone of the mended RTL with the released bench; the other figures of this table come from ``make bench`` and ``make probe`` in a scratch build and from that ``make test`` clone. The layout and sign-off of the new top are in the release record of 1.3.
+The four runs of ``hzd_fault_tb`` take 1.3 s together (0.24, 0.34, 0.34 and 0.39 s). ``make test`` passed on a clone of the mended RTL with the released bench; the other figures of this table come from ``make bench`` and ``make probe`` in a scratch build and from that ``make test`` clone. The layout of the new top and its sign-off, which did not pass, are in the run record of the mended top's layout.

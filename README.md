@@ -4,7 +4,20 @@ Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's im
 
 ![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-Both levels are **signed off** on the RTL with the DR-13 fix: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.2; the picture is its top (release run of 1.2, commit c07f537).
+Release 1.2 is **signed off** at both levels on the RTL with the DR-13 fix: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.2; the picture is its top (release run of 1.2, commit c07f537).
+
+## After release 1.2: four top-level faults mended, the new top not signed off
+
+Commit 807fc2d mends four faults of release 1.2's top RTL at their cause (run record `runs/top_faults.rst`): `rst_pix_n` alone no longer withdraws or loses an AXI4-Lite response, no longer starts a BIST run that the controller had already taken while tck is stopped, a commit's copy goes into each lane after that lane's own swath start, and `rst_cfg_n` no longer holds the table copy. Later commits fix what the layouts of the mended top found (03fed2b, d91dabb). Each fault has a test in the extra bench `hzd_fault_tb` (`make faults`), since the main bench is held in the lock; each test fails on the released RTL and passes on the mended one, and sign-off's coverage and mutant checks run them. The interface manual, specification, integration notes and review table describe the mended design.
+
+The partition is unchanged and passes sign-off as before. The mended top does not yet pass: the last `make signoff`, of commit d91dabb from a clean clone, passed 22 of 24 steps and every own check, but its top sign-off failed two checks (run record `runs/top_mended.rst`):
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `hzd_top` | SIGNOFF FAIL: clocks, electrical (28 passed) | SIGNOFF FAIL: clocks, electrical (29 passed) |
+
+The failing items are a slew of 2.987 ns against 2.507 at two partition-input diodes, 459 fF against 300 at a long-wire buffer, and a clock pin slew of 233.74 ps against 150 at `u_table_copy.tbl_wr[0]`; their cause was not traced and they stand in `tb/pending`. The targets below are release 1.2's, on its RTL; the mended top's setup slack was +0.277 ns and hold +0.063 ns in that run.
 
 ## Release 1.2
 
@@ -104,9 +117,9 @@ Every figure comes from the release run of 1.2, on the RTL of commit d6fcdfa (th
 
 ## Status
 
-Closed: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair.
+Open: the sign-off of the top with the mends of commit 807fc2d (above). Closed for release 1.2: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench and the extra bench that plants SRAM faults and watches the root gates; the RTL of every unit, frozen at commit b427cec and changed since only by the DR-13 fix; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair.
 
-Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows, and the two gates inside the SRAM of line buffer 0 of each lane that the strict antenna deck marks at 219.8 and 205.6, over its 200 and within the 220 that may stand, in the partition's own wiring as released since 1.0 (at its SRAM's `A_ADDR[3]` and `A_ADDR[8]`, whose repair runs to the limit and does not count the SRAM's own wire). The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`.
+Open items stand in `tb/pending` with their figures: the mended top's electrical and clock slew items, the 1.5:1 partition aspect ratio (DR-1), one mutant survivor at each level, the `first_line` condition that differs only on lines shorter than the interface allows, and the two gates inside the SRAM of line buffer 0 of each lane that the strict antenna deck marks at 219.8 and 205.6, over its 200 and within the 220 that may stand, in the partition's own wiring as released since 1.0 (at its SRAM's `A_ADDR[3]` and `A_ADDR[8]`, whose repair runs to the limit and does not count the SRAM's own wire). The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`.
 
 ## Use
 
