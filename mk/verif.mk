@@ -64,7 +64,7 @@ probe: $(VERIF_BUILD)/probe/hzd_probe_tb
 	exit $$failed
 
 # extra bench for the top-level reset and table-copy faults, with the lanes' streams apart
-VERIF_FAULT_RUNS ?= port_reset bist_reset lane_lag cfg_copy
+VERIF_FAULT_RUNS ?= port_reset port_ready bist_reset lane_lag cfg_copy
 
 $(VERIF_BUILD)/faults/hzd_fault_tb: $(VERIF_RTL) tb/hzd_fault_tb.sv $(wildcard tb/*.svh) design.json
 	mkdir -p $(VERIF_BUILD)/faults

@@ -102,11 +102,13 @@ module hzd_regfile (
   assign raise_write = axi_live && pix_live && cfg_awvalid && cfg_wvalid && !aw_ready && !b_valid && !raise_read;
 
   // the port's handshake outputs fall at once with rst_cfg_n, as AXI4-Lite
-  // asks of a port in reset, while the state behind them runs to a clock edge
-  assign cfg_arready = ar_ready && rst_port_n;
+  // asks of a port in reset, while the state behind them runs to a clock edge;
+  // the readies also fall at once with rst_pix_n, and a request whose ready
+  // was already raised is then refused at its edge and taken after the reset
+  assign cfg_arready = ar_ready && rst_port_n && pix_live;
   assign cfg_rvalid = r_valid && rst_port_n;
-  assign cfg_awready = aw_ready && rst_port_n;
-  assign cfg_wready = aw_ready && rst_port_n;
+  assign cfg_awready = aw_ready && rst_port_n && pix_live;
+  assign cfg_wready = aw_ready && rst_port_n && pix_live;
   assign cfg_bvalid = b_valid && rst_port_n;
 
   assign cfg_wake = (cfg_awvalid && cfg_wvalid) || cfg_arvalid || ar_ready || r_valid || aw_ready || b_valid || write_busy || drop_clear_request != '0;
@@ -128,12 +130,12 @@ module hzd_regfile (
     end else begin
       ar_ready <= raise_read;
       aw_ready <= raise_write;
-      if (ar_ready) begin
+      if (ar_ready && pix_live) begin
         r_valid <= 1'b1;
       end else if (cfg_rready) begin
         r_valid <= 1'b0;
       end
-      if (aw_ready) begin
+      if (aw_ready && pix_live) begin
         b_valid <= 1'b1;
       end else if (cfg_bready) begin
         b_valid <= 1'b0;

@@ -56,7 +56,7 @@ top = "hzd_fault_tb"
 files = ["tb/hzd_fault_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=port_reset", "+test=bist_reset", "+test=lane_lag", "+test=cfg_copy"]
+plusargs = ["+test=port_reset", "+test=port_ready", "+test=bist_reset", "+test=lane_lag", "+test=cfg_copy"]
 
 # release 1.1: the outline from measured power, about 3,280 um wide at the column's height
 # (the specification's section on trunk widths); the locked goal of 10,555,000 stays beside it

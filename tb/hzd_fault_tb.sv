@@ -6,6 +6,7 @@ module hzd_fault_tb;
   function automatic longint watchdog_us(string name);
     case (name)
       "port_reset": return 200;
+      "port_ready": return 300;
       "bist_reset": return 500;
       "lane_lag": return 200;
       "cfg_copy": return 250;
@@ -26,6 +27,11 @@ module hzd_fault_tb;
   task automatic run_port_reset();
     load_case("pix_reset");
     responses_across_pix_reset();
+  endtask
+
+  task automatic run_port_ready();
+    load_case("pix_reset");
+    requests_into_pix_reset();
   endtask
 
   task automatic run_bist_reset();
@@ -54,6 +60,7 @@ module hzd_fault_tb;
 
     case (test_name)
       "port_reset": run_port_reset();
+      "port_ready": run_port_ready();
       "bist_reset": run_bist_reset();
       "lane_lag": run_lane_lag();
       "cfg_copy": run_cfg_copy();

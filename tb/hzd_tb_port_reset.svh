@@ -66,6 +66,8 @@
                                             cfg_rvalid === 1'b1 && cfg_rready === 1'b1;
       automatic logic other_valid = port_write ? cfg_rvalid : cfg_bvalid;
       check_response_held(1);
+      if (taken && rst_pix_n !== 1'b1)
+        fail($sformatf("%s: request accepted at a clk_cfg edge with rst_pix_n at %b", port_case, rst_pix_n));
       if (other_valid !== 1'b0)
         fail($sformatf("%s: %s is %b with no transfer on its channel", port_case,
                        port_write ? "cfg_rvalid" : "cfg_bvalid", other_valid));
@@ -84,6 +86,27 @@
           fail($sformatf("%s: response %0d given for %0d accepted transfers", port_case, port_answered,
                          port_accepted));
       end
+    end
+
+  // the readies fall at once with rst_pix_n and stay at 0 while it is asserted
+  function automatic void check_readies_low(string when);
+    if (cfg_arready !== 1'b0 || cfg_awready !== 1'b0 || cfg_wready !== 1'b0)
+      fail($sformatf("%s: cfg_arready %b, cfg_awready %b, cfg_wready %b %s", port_case, cfg_arready, cfg_awready,
+                     cfg_wready, when));
+  endfunction
+
+  always @(negedge rst_pix_n)
+    if (port_watch) begin
+      #0.01;
+      check_readies_low("10 ps after rst_pix_n fell");
+    end
+
+  // 10 ps after each clk_pix fall, so that a fall of rst_pix_n at the same time has reached the port
+  always @(negedge clk_pix)
+    if (port_watch) begin
+      #0.01;
+      if (rst_pix_n === 1'b0)
+        check_readies_low("with rst_pix_n asserted");
     end
 
   // one read or write of IRQ_ENABLE with rst_pix_n low for 20 cycles after its handshake and rst_cfg_n at 1;
@@ -256,4 +279,111 @@
     mbist_scan(0, captured);
     if (captured !== 20'hF0002)
       fail($sformatf("MBIST register captures %05h after the run that follows rst_pix_n %s", captured, when));
+  endtask
+
+  // one read of IRQ_ENABLE, or write of 3 to it, presented at a clk_cfg edge's following clk_pix fall and held to its
+  // handshake, with rst_pix_n low for 20 clk_pix cycles from the given number of thirds of a clk_pix period after the
+  // presentation and rst_cfg_n at 1; a request accepted before the fall is answered with the value before the
+  // reset, and one refused is taken after the reset and answered with the value after it
+  task automatic request_into_pix_reset(bit write, int thirds, logic [31:0] old_value);
+    string what;
+    int taken_before;
+    int guard;
+    longint released_at;
+    logic [31:0] data;
+
+    what = $sformatf("%s of IRQ_ENABLE, rst_pix_n %0d/3 clk_pix periods after the request", write ? "write" : "read",
+                     thirds);
+    cfg_sync();
+    port_case = what;
+    port_write = write;
+    port_accepted = 0;
+    port_answered = 0;
+    port_raised = 0;
+    payload_seen = 0;
+    port_watch = 1;
+    taken_before = -1;
+    cfg_rready = 1;
+    cfg_bready = 1;
+    if (write) begin
+      cfg_awaddr = REG_IRQ_ENABLE;
+      cfg_wdata = 32'h3;
+      cfg_wstrb = 4'hF;
+      cfg_awvalid = 1;
+      cfg_wvalid = 1;
+    end else begin
+      cfg_araddr = REG_IRQ_ENABLE;
+      cfg_arvalid = 1;
+    end
+
+    fork
+      begin
+        #(period_ns * thirds / 3.0);
+        rst_pix_n = 0;
+        taken_before = port_accepted;
+        repeat (20) @(negedge clk_pix);
+        rst_pix_n = 1;
+        released_at = longint'(cfg_cycle);
+      end
+      begin
+        // the master holds its request to the handshake edge
+        guard = 0;
+        forever begin
+          automatic bit taken;
+          @(posedge clk_cfg);
+          taken = write ? cfg_awready === 1'b1 && cfg_wready === 1'b1 : cfg_arready === 1'b1;
+          if (taken)
+            break;
+          if (++guard == 60) begin
+            fail($sformatf("%s: not accepted in 60 clk_cfg cycles", what));
+            break;
+          end
+        end
+        @(negedge clk_pix);
+        cfg_arvalid = 0;
+        cfg_awvalid = 0;
+        cfg_wvalid = 0;
+      end
+      repeat (80) @(posedge clk_cfg);
+    join
+
+    @(negedge clk_pix);
+    port_watch = 0;
+    cfg_rready = 0;
+    cfg_bready = 0;
+    if (port_accepted != 1)
+      fail($sformatf("%s: %0d transfers accepted, expected 1", what, port_accepted));
+    if (port_answered != 1)
+      fail($sformatf("%s: %0d responses in 80 clk_cfg cycles, expected 1", what, port_answered));
+    else if (answered_response !== OKAY)
+      fail($sformatf("%s: answered %b", what, answered_response));
+    else if (!write && answered_data !== (taken_before > 0 ? old_value : 32'h0))
+      fail($sformatf("%s: reads %08h, expected %08h as accepted %s the reset", what, answered_data,
+                     taken_before > 0 ? old_value : 32'h0, taken_before > 0 ? "before" : "after"));
+    else if (taken_before > 0)
+      $display("%s: accepted before the reset, answered", what);
+    else
+      $display("%s: accepted %0d clk_cfg cycles after the release of rst_pix_n, answered", what,
+               accepted_at - released_at);
+
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, $sformatf("after the %s", what));
+    if (write) begin
+      reg_read(REG_IRQ_ENABLE, data);
+      if (data !== (taken_before > 0 ? 32'h0 : 32'h3))
+        fail($sformatf("%s: IRQ_ENABLE then reads %08h, expected %08h as the write was accepted %s the reset", what,
+                       data, taken_before > 0 ? 32'h0 : 32'h3, taken_before > 0 ? "before" : "after"));
+    end
+  endtask
+
+  // the fall of rst_pix_n swept in thirds of a clk_pix period over eight periods from a request's presentation,
+  // past its handshake
+  task automatic requests_into_pix_reset();
+    for (int write = 0; write < 2; write++)
+      for (int thirds = 0; thirds < 24; thirds++) begin
+        logic [31:0] old_value;
+        old_value = write ? 32'h0 : 32'h15;
+        reg_write(REG_IRQ_ENABLE, old_value);
+        reg_expect(REG_IRQ_ENABLE, old_value, 32'hFFFFFFFF, "before a request into rst_pix_n");
+        request_into_pix_reset(write, thirds, old_value);
+      end
   endtask
