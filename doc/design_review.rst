@@ -75,8 +75,8 @@ Each row is a fault shown by working a concrete case through the design, with it
    * - DR-13
      - ``rst_cfg_n`` asserted near the end of a copy could leave a lane with a mixed table, and registers that it clears asynchronously could go metastable in the clk_pix logic that reads them.
      - serious
-     - The master table and its state are not reset by ``rst_cfg_n``, no register that it clears is read on clk_pix, and the copy engine does not see it. The write handshake, which feeds ``LANE_CTRL`` and the master table, sees ``rst_cfg_n`` only through a two-flop clk_cfg synchroniser, so a write is done whole or not at all, and it is cleared asynchronously only while both resets are asserted, so that ``rst_pix_n`` alone leaves a transfer in flight to its response. The port's outputs are gated low with ``rst_cfg_n``, and its read and response registers are cleared by ``rst_cfg_n`` alone. A structural check of the top's synthesized netlist finds no path from a register that ``rst_cfg_n`` clears to one that it does not clear, and fails on the netlist of the frozen RTL.
-     - cfg_reset, ``make reset-crossing``; ``hzd_fault_tb`` port_reset
+     - The master table and its state are not reset by ``rst_cfg_n``, no register that it clears is read on clk_pix, and the copy engine does not see it. The write handshake, which feeds ``LANE_CTRL`` and the master table, sees ``rst_cfg_n`` only through a two-flop clk_cfg synchroniser, so a write is done whole or not at all, and it is cleared asynchronously only while both resets are asserted, so that ``rst_pix_n`` alone leaves a transfer in flight to its response. The port's outputs are gated low with ``rst_cfg_n``, and its read and response registers are cleared by ``rst_cfg_n`` alone. Its readies are also gated low with ``rst_pix_n``, through a clk_cfg register that ``rst_pix_n`` clears and ``rst_cfg_n`` does not, and a response is raised only at an edge where that register is 1, so no request is accepted at an edge while ``rst_pix_n`` is asserted. A structural check of the top's synthesized netlist finds no path from a register that ``rst_cfg_n`` clears to one that it does not clear, and fails on the netlist of the frozen RTL.
+     - cfg_reset, ``make reset-crossing``; ``hzd_fault_tb`` port_reset, port_ready
    * - DR-14
      - A lane reset during an uncommitted table edit would load the half-edited master table into that lane.
      - serious

@@ -353,7 +353,7 @@ Each clock domain has its own reset, asserted asynchronously. ``rst_pix_n`` and 
 
 The lengths are the shortest that the bench applies. The design itself needs two clk_cfg cycles of ``rst_cfg_n``, which a synchroniser samples as data, and for the other two resets only a pulse that the reset tree carries to every register. Every reset is asserted without a clock, but the clocks of its domain must run for its release. At power-on the AXI4-Lite handshake is cleared only while both ``rst_pix_n`` and ``rst_cfg_n`` are asserted and clk_cfg has sampled ``rst_cfg_n`` for two cycles, so the two resets must overlap by at least two running clk_cfg cycles.
 
-``rst_pix_n`` alone resets every clk_pix register of the top and of every lane, ``LANE_CTRL`` (to 0x00000F00, every lane in reset and isolated), the master table and its state (``TABLE_DIRTY`` to 1), ``RECORD_COUNT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the record buffer and the BIST controller. Records in the buffer are lost, and ``rec_tvalid`` is 0 while it is asserted and for its synchroniser delay after. The AXI4-Lite port takes no new request for the same time, and a transfer that it has already taken is answered, with ``rvalid`` or ``bvalid`` held until its handshake. A read of a register that the reset cleared may return its reset value, and a write into one may be lost. A BIST run in progress stops, and a start that the controller has already taken does not start another run, however long the TAP holds it with tck stopped. Records start again only after software has written and committed a table, set ``RUN``, seen ``TABLE_OK`` and cleared ``ISO``, and the lanes have seen a swath start.
+``rst_pix_n`` alone resets every clk_pix register of the top and of every lane, ``LANE_CTRL`` (to 0x00000F00, every lane in reset and isolated), the master table and its state (``TABLE_DIRTY`` to 1), ``RECORD_COUNT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, the record buffer and the BIST controller. Records in the buffer are lost, and ``rec_tvalid`` is 0 while it is asserted and for its synchroniser delay after. The AXI4-Lite port takes no new request for the same time: ``awready``, ``wready`` and ``arready`` fall at once with the assertion, and a request whose ready had already risen is taken after the reset. A transfer that the port has already accepted is answered, with ``rvalid`` or ``bvalid`` held until its handshake; such a read returns the value before the reset, and such a write into a register that the reset clears is undone by it. A BIST run in progress stops, and a start that the controller has already taken does not start another run, however long the TAP holds it with tck stopped. Records start again only after software has written and committed a table, set ``RUN``, seen ``TABLE_OK`` and cleared ``ISO``, and the lanes have seen a swath start.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and the port's ready and valid outputs fall with it at once. The write handshake behind the port sees the reset through a two-flop clk_cfg synchroniser. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising edge of clk_cfg after the fall of ``rst_cfg_n`` may therefore be done whole, although its handshake and response are lost, and a later one is not done. No write is ever done in part. ``LANE_CTRL``, the master table and its state are otherwise left as they are, so the lanes keep running and their records continue, and table copies go on through the reset. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back.
 

@@ -375,7 +375,7 @@ Requests that meet
 Resets
 ------
 
-``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control and the master table with its state (``TABLE_DIRTY`` to 1), the record buffer and the BIST controller. Records in the buffer are lost, and a BIST run in progress stops. ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``RECORD_COUNT`` are cleared with it. The AXI4-Lite port takes no new request while ``rst_pix_n`` is asserted and for its synchroniser delay after, because the registers behind it are in reset. A transfer that it has already taken is answered: ``rvalid`` or ``bvalid`` stays at 1 until its handshake, or rises after the reset. A read of a register that the reset cleared may return its reset value, and a write into one may be lost.
+``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control and the master table with its state (``TABLE_DIRTY`` to 1), the record buffer and the BIST controller. Records in the buffer are lost, and a BIST run in progress stops. ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``RECORD_COUNT`` are cleared with it. The AXI4-Lite port takes no new request while ``rst_pix_n`` is asserted and for its synchroniser delay after, because the registers behind it are in reset. ``awready``, ``wready`` and ``arready`` fall at once with the assertion, so a request whose ready had already risen is not accepted; the master holds it, and it is taken after the reset with the latency given under Registers. A transfer that the port has already accepted is answered: ``rvalid`` or ``bvalid`` stays at 1 until its handshake, or rises after the reset. Such a read returns the value before the reset, and such a write into a register that the reset clears is undone by it.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It does not change ``LANE_CTRL``, the master table or its state, so the lanes keep running and their records continue. ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall at once with the assertion. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` may be done whole, although its handshake and response are lost, and a later one is not done. No write is ever done in part. Software that wrote ``LANE_CTRL`` or the table around a configuration reset reads it back. Table copies go on through the reset. The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is taken with the latency given under Registers.
 

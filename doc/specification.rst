@@ -253,7 +253,7 @@ Resets
 
 Each clock domain has its own reset: ``rst_pix_n`` for clk_pix, ``rst_cfg_n`` for clk_cfg and ``trst_n`` for tck. ``rst_pix_n`` and ``rst_cfg_n`` are asserted asynchronously and released through a two-flop synchroniser in their own domain. No port accepts a transfer while the logic behind it is in reset.
 
-``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control, the master table with its state and the counters. It leaves ``TABLE_DIRTY`` at 1, so the lanes stay silent until software commits a table. Records in the buffer are lost. ``rec_tvalid`` is 0 while the reset is asserted and for the synchroniser delay after. The AXI4-Lite port takes no new request for the same time, because the registers behind it are in reset, but it answers a transfer that it has already taken: the port's handshake state and its read and response registers are not cleared by ``rst_pix_n`` alone, and neither is the enable of the clk_cfg root gate. A BIST run in progress stops, and the BIST start handshake is kept, so that a request that the controller has already taken is not taken again when the TAP still holds it with tck stopped. The master table, ``LANE_CTRL`` and the table state are written from clk_cfg but are reset by ``rst_pix_n``, because the lanes and the copy engine that read them are on clk_pix.
+``rst_pix_n`` alone resets every clk_pix register of the top and every lane, the lane control, the master table with its state and the counters. It leaves ``TABLE_DIRTY`` at 1, so the lanes stay silent until software commits a table. Records in the buffer are lost. ``rec_tvalid`` is 0 while the reset is asserted and for the synchroniser delay after. The AXI4-Lite port takes no new request for the same time, because the registers behind it are in reset: its ``awready``, ``wready`` and ``arready`` fall at once with the assertion, and a request whose ready had already risen is refused at its edge and taken after the reset. The port answers a transfer that it has already accepted: the port's handshake state and its read and response registers are not cleared by ``rst_pix_n`` alone, and neither is the enable of the clk_cfg root gate. A BIST run in progress stops, and the BIST start handshake is kept, so that a request that the controller has already taken is not taken again when the TAP still holds it with tck stopped. The master table, ``LANE_CTRL`` and the table state are written from clk_cfg but are reset by ``rst_pix_n``, because the lanes and the copy engine that read them are on clk_pix.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite port, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves ``LANE_CTRL``, the master table and its state as they are, so the lanes keep running and their records continue. The port's ready and valid outputs fall with the assertion at once, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and the read and response registers are cleared asynchronously. The write handshake behind the port, which sets ``LANE_CTRL`` and the master table, is not cleared asynchronously by ``rst_cfg_n`` alone. It sees the reset through a two-flop clk_cfg synchroniser, so that a write is done whole or not at all, and it is cleared asynchronously only while both resets are asserted. A write to ``LANE_CTRL`` or a table entry whose address and data are presented at or before the second rising clk_cfg edge after the fall of ``rst_cfg_n`` may be done whole, although its handshake and response are lost, and a later one is not done. Software that wrote ``LANE_CTRL`` or the table around a configuration reset therefore reads it back after the reset. No register cleared by ``rst_cfg_n`` reaches a register that it does not clear (DR-13). The copy engine does not see ``rst_cfg_n``: the master table and its state do not change under the reset, and table writes are refused while a copy is pending, so a copy in progress runs to its end and a copy due during the reset starts as usual (DR-8). The port is released at the second rising clk_cfg edge after ``rst_cfg_n`` rises, and an AXI4-Lite transfer presented in the first clk_cfg cycle after that is taken with the port's usual latency.
 
