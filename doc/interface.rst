@@ -343,7 +343,7 @@ Any other address answers SLVERR, and a read of it returns 0.
 Noise table
 -----------
 
-Entries ``NOISE0`` to ``GRAD_T2`` form the master table, and every lane keeps its own copy. Any write to the master table sets ``TABLE_DIRTY``. A write of 1 to ``COMMIT`` clears ``TABLE_DIRTY`` and sets ``COMMIT_PENDING``. The commit is taken at the next swath start, a valid column 0 with ``pix_sos``, of any running lane. Every lane that is running then receives the whole table, starting 16 cycles after its own first swath start from that one on, so that the last results of its previous swath have left it. Lanes whose streams are not in step therefore receive the table at different times. A copy writes 22 entries on 22 consecutive cycles, into every lane that is due at its start, and a lane that falls due during a copy receives the next one. ``COMMIT_PENDING`` and ``COPY_BUSY`` clear when ``TABLE_OK`` is set, 8 cycles after the last write of the last copy. A swath start that a BIST run holds back from the lanes does not count. A ``COMMIT`` and a swath start less than three cycles apart may meet in either order.
+Entries ``NOISE0`` to ``GRAD_T2`` form the master table, and every lane keeps its own copy. Any write to the master table sets ``TABLE_DIRTY``. A write of 1 to ``COMMIT`` clears ``TABLE_DIRTY`` and sets ``COMMIT_PENDING``. The commit is taken at the next swath start, a valid column 0 with ``pix_sos``, of any running lane, unless an earlier commit still has a lane to copy (see Requests that meet). Every lane that is running then receives the whole table, starting 16 cycles after its own first swath start from that one on, so that the last results of its previous swath have left it. Lanes whose streams are not in step therefore receive the table at different times. A copy writes 22 entries on 22 consecutive cycles, into every lane that is due at its start, and a lane that falls due during a copy receives the next one. ``COMMIT_PENDING`` and ``COPY_BUSY`` clear when ``TABLE_OK`` is set, 8 cycles after the last write of the last copy. A swath start that a BIST run holds back from the lanes does not count. A ``COMMIT`` and a swath start less than three cycles apart may meet in either order.
 
 A lane that leaves reset receives a copy as soon as the copy engine is free and ``TABLE_DIRTY`` is 0. A lane's ``TABLE_OK`` bit is cleared when it is reset and when a copy into it starts, and set 8 cycles after the last write of a completed copy, so that no result computed with part of the old table is kept. Flagged results of a lane whose ``TABLE_OK`` is 0 are discarded without a record and without a drop count. Copies are never made while ``TABLE_DIRTY`` is 1, so a lane only ever receives a complete committed table. ``TABLE_DIRTY`` is 1 after ``rst_pix_n``, so lanes stay silent until the first commit.
 
@@ -361,8 +361,8 @@ Requests that meet
      - The slave never accepts both in one cycle. When both are presented in one idle cycle, the read is taken first and returns the value from before the write, and the write is taken in the next cycle.
    * - Table write while a commit is pending or a copy is running
      - Refused with SLVERR, as above.
-   * - ``COMMIT`` while a copy is running
-     - ``COMMIT_PENDING`` is set and a full new copy follows each lane's next swath start.
+   * - ``COMMIT`` while a copy is running or a lane is still due for an earlier commit
+     - ``COMMIT_PENDING`` is set, and the commit is taken at the first swath start after the earlier commit's last copy has ended. A copy into a lane that left reset does not delay it.
    * - Lane leaves reset while ``TABLE_DIRTY`` is 1
      - The lane stays silent until the commit, then receives the committed table.
    * - BIST requested during traffic

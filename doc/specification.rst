@@ -269,7 +269,7 @@ The master table sits in ``hzd_regfile`` on clk_cfg. The copy engine ``hzd_table
 - after a commit, into every lane that runs when the commit is taken, starting 16 cycles after that lane's own swath start,
 - into a lane that leaves reset, as soon as the engine is free.
 
-A commit is taken at the first valid column 0 with ``pix_sos`` on any running lane after it. Each lane that runs then is due, and it is copied after its own first swath start from that one on, so that a lane whose stream lags the others keeps its previous swath's results. The 16-cycle wait lets the last results of that lane's previous swath, including the end-of-line step, pass the threshold stage and the merge input before its table changes. Copies go one at a time, into every lane that is due when one starts, so the last lane is served at most about 120 cycles after its swath start. Its copy then ends in line 0, and the first results of its new swath come from line 4, so a commit at a swath start costs no result. ``COMMIT_PENDING`` clears when the last due lane has its table.
+A commit is taken at the first valid column 0 with ``pix_sos`` on any running lane after it, or, when it is written while an earlier commit is being copied or still has a lane due, at the first one after that commit's last copy has ended. Each lane that runs then is due, and it is copied after its own first swath start from that one on, so that a lane whose stream lags the others keeps its previous swath's results. The 16-cycle wait lets the last results of that lane's previous swath, including the end-of-line step, pass the threshold stage and the merge input before its table changes. Copies go one at a time, into every lane that is due when one starts, so the last lane is served at most about 120 cycles after its swath start. Its copy then ends in line 0, and the first results of its new swath come from line 4, so a commit at a swath start costs no result. ``COMMIT_PENDING`` clears when the last due lane has its table.
 
 No copy starts while ``TABLE_DIRTY`` is 1. A table write while ``COMMIT_PENDING`` or ``COPY_BUSY`` is 1 is refused with SLVERR. A copy therefore always reads a committed table that cannot change under it, and a lane reset during an unfinished edit cannot load a half-edited table (DR-14).
 
