@@ -85,7 +85,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/scripts/top_cts.tcl
 
-top-route: $(TOP_BUILD)/5_4_eco.odb
+top-route: $(TOP_BUILD)/5_5_eco.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_grt.log flow/scripts/top_global_route.tcl
@@ -93,13 +93,16 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/scripts/top_global_route.t
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/scripts/top_detail_route.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_2_route.log flow/scripts/top_detail_route.tcl
 
-# two rounds of repair on the extracted routed layout, each rerouting what it changed,
-# since the rerouted nets of the first round can detour past its limits
+# three rounds of repair on the extracted routed layout, each rerouting what it changed, since the
+# rerouted nets of a round can detour past its limits: a cell sized up in a round shifts its neighbours
+# at legalization, and their nets, routed afresh, can come out longer (in the layout of commit ecf65c9
+# the second round took place8018's net from 0.450 to 0.571 pF of wire after sizing its neighbour);
+# the last round adds no diodes beside the partitions' output gates (flow/scripts/top_eco.tcl)
 TOP_ECO_SCRIPTS := flow/scripts/top_extract.tcl flow/scripts/top_clock_drivers.tcl flow/scripts/top_eco.tcl $(TOP_STAGE)
 top_eco_round = \
 	ECO_SOURCE=$(1) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_extract.log flow/scripts/top_extract.tcl && \
 	ECO_SOURCE=$(1) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(1)_clock_drivers.log flow/scripts/top_clock_drivers.tcl && \
-	ECO_SOURCE=$(1) ECO_OUTPUT=$(2) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(2).log flow/scripts/top_eco.tcl
+	ECO_SOURCE=$(1) ECO_OUTPUT=$(2) $(3) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/$(2).log flow/scripts/top_eco.tcl
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_ECO_SCRIPTS)
 	$(call top_eco_round,5_2_route,5_3_eco)
@@ -107,9 +110,12 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_ECO_SCRIPTS)
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_ECO_SCRIPTS)
 	$(call top_eco_round,5_3_eco,5_4_eco)
 
+$(TOP_BUILD)/5_5_eco.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,5_4_eco,5_5_eco,ECO_DIODES=0)
+
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/final.png
 
-$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_4_eco.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
+$(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/5_5_eco.odb flow/scripts/top_fill.tcl $(TOP_STAGE)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_1_fill.log flow/scripts/top_fill.tcl
 
 TOP_FINAL := $(foreach file,odb def v sdc,$(TOP_BUILD)/6_final.$(file))

@@ -67,6 +67,33 @@ foreach line [split $checks \n] {
   puts "post-route repair: $name at $value for $limit, driver [$driver getName] now [lindex $sizes [expr {$index + 1}]]"
 }
 
+# the partition's Liberty view gives each input a scalar setup time, taken with a buf_4 at the pin, so
+# a slower edge at the pin delays the partition's first stage beyond what the view says: in the layout
+# of commit ecf65c9 u_lane1/mbist_data, driven by a buf_1 at a slew of 1.02 ns, had 0.518 ns of setup
+# slack by the view and -0.064 ns in flat timing. The standard-cell driver of a partition input whose
+# setup slack is less than its slew goes one size up, or gets a buffer at its pin
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hzd_lane"] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= $slew} continue
+  set name [get_full_name $pin]
+  set output [[sta::sta_to_db_pin $pin] getNet]
+  set output [$output getFirstOutput]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {[[$driver getMaster] isBlock] || [$driver getName] in $resized} continue
+  lappend resized [$driver getName]
+  set index [lsearch $sizes [[$driver getMaster] getName]]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend unsized [list [get_full_name $driver_pin] sg13g2_buf_8]
+    puts "post-route repair: $name slew $slew ns over its slack $slack ns, driver [$driver getName] is [[$driver getMaster] getName], buffered below"
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  puts "post-route repair: $name slew $slew ns over its slack $slack ns, driver [$driver getName] now [lindex $sizes [expr {$index + 1}]]"
+}
+
 # a macro output whose extracted load is over its limit gets a buffer at its pin, since the macro
 # cannot be sized; release 1.3's first layout left a record sram data pin at 65.4 fF against its
 # 64 fF. So does each standard-cell driver above that could not go a size up: in a trial layout of
@@ -116,41 +143,47 @@ set_case_analysis 0 [get_ports scan_en]
 # each gate on a partition's output net gets a diode beside it unless one stands within 10 um, as
 # the partitions' loads did at global routing, since hold buffers added since then have none and the
 # antenna repair's own diodes can land far from them: in release 1.3's first layout one stood 80 um
-# from a hold buffer whose input wire on Metal2 reached a ratio of 417
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set near [expr {10 * [$block getDbUnitsPerMicron]}]
-set diodes 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "hzd_lane"} continue
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-    set guards {}
-    foreach load [$net getITerms] {
-      if {[$load getInst] ne $lane && [[$load getInst] getMaster] eq $diode_master} {
-        lappend guards [[$load getInst] getLocation]
-      }
-    }
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {$inst eq $lane || ![$load isInputSignal] || [$inst getMaster] eq $diode_master} continue
-      lassign [$inst getLocation] x y
-      set guarded 0
-      foreach place $guards {
-        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $near} {
-          set guarded 1
+# from a hold buffer whose input wire on Metal2 reached a ratio of 417. The last round adds none
+# (ECO_DIODES=0): most such diodes are legalized more than 10 um from their gate (204 of 227 in a
+# start of commit 03fed2b), so each round adds about 210 again, and in a trial of commit ecf65c9 a
+# third round that did so left u_clamp1.res_line[11] at 270.6 against 200 on Metal2 after its
+# antenna repair
+if {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES)} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set near [expr {10 * [$block getDbUnitsPerMicron]}]
+  set diodes 0
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "hzd_lane"} continue
+    foreach iterm [$lane getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      set guards {}
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $lane && [[$load getInst] getMaster] eq $diode_master} {
+          lappend guards [[$load getInst] getLocation]
         }
       }
-      if {$guarded} continue
-      set diode [odb::dbInst_create $block $diode_master antenna_$::env(ECO_OUTPUT)_$diodes]
-      [$diode findITerm A] connect $net
-      $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
-      $diode setPlacementStatus PLACED
-      incr diodes
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $lane || ![$load isInputSignal] || [$inst getMaster] eq $diode_master} continue
+        lassign [$inst getLocation] x y
+        set guarded 0
+        foreach place $guards {
+          if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $near} {
+            set guarded 1
+          }
+        }
+        if {$guarded} continue
+        set diode [odb::dbInst_create $block $diode_master antenna_$::env(ECO_OUTPUT)_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {$x - [$diode_master getWidth]}] $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
     }
   }
+  puts "post-route repair: $diodes diodes beside gates on the partitions' outputs"
 }
-puts "post-route repair: $diodes diodes beside gates on the partitions' outputs"
 global_connect
 detailed_placement
 check_placement -verbose

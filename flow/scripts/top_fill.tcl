@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input build/hzd_top/5_4_eco.odb
+set stage_input build/hzd_top/5_5_eco.odb
 source [file dirname [info script]]/top_load.tcl
 
 # fill without decap cells, which break Metal1 spacing to the routed wires
