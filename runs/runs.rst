@@ -240,6 +240,33 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - die 2,990.72 x 2,744.28 um (8.207 mm2), 77.6%; drops 0.435%, 0.184%, 0.420%
      - release_1_3, top_mended
+   * - ``make signoff`` of ecf65c9 from a clean clone, the readies gated with ``rst_pix_n``
+     - GDS and views; partition SIGNOFF PASS with ``--record`` and ``--release``; top SIGNOFF FAIL in electrical (place8018/X 617.2 fF against 600); flat timing -0.064 ns; every other own check passed
+     - +0.466 ns (sign-off)
+     - 0
+     - +0.063 ns (sign-off, every mode)
+     - 0
+     - 0, LVS clean
+     - die 8.209 mm2, 77.6%
+     - release_1_4
+   * - top trial on that run's routed database, post-route rounds of cd3113d (the third round first with, then without diodes beside the partitions' output gates)
+     - with diodes: antenna 270.56 left, stopped; without: top sign-off with ``--only slack,clocks,electrical,corners,parasitics,antenna,routing`` passed all seven, flat timing passed (+0.331 ns)
+     - +0.464 ns (sign-off)
+     - 0
+     - +0.061 ns (sign-off)
+     - 0
+     - not run
+     - layout equal to the release run of 1.4 (DEF and netlist)
+     - release_1_4
+   * - release run of 1.4, ``make signoff`` of cd3113d from a clean clone, both levels
+     - GDS and views, SIGNOFF PASS with ``--record`` and ``--release`` at both levels, every own check passed, strict antenna check passed
+     - +0.464 ns (sign-off)
+     - 0
+     - +0.061 ns (sign-off, every mode); clk_pix to clk_cfg +0.115 ns, back +0.064 ns
+     - 0
+     - 0, LVS clean
+     - die 2,991.20 x 2,744.28 um (8.209 mm2), 77.6%; drops 0.435%, 0.210%, 0.415%
+     - release_1_4
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

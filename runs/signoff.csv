@@ -15,16 +15,16 @@ hzd_lane,timed_endpoints,22418
 hzd_lane,wire_length_um,1.05552e+06
 hzd_top,bench_latency_cycles,1046
 hzd_top,bench_mpixels_per_s,450.03
-hzd_top,cell_area_um2,318569
-hzd_top,core_area_um2,8.08381e+06
-hzd_top,die_area_um2,8.20737e+06
-hzd_top,excepted_endpoints,1842
+hzd_top,cell_area_um2,319287
+hzd_top,core_area_um2,8.08511e+06
+hzd_top,die_area_um2,8.20869e+06
+hzd_top,excepted_endpoints,1836
 hzd_top,exceptions,38
-hzd_top,hold_slack_ns,0.053051
+hzd_top,hold_slack_ns,0.060537
 hzd_top,max_delays_ns,77.36
 hzd_top,period_ns,8.68
-hzd_top,power_mw,197.177
-hzd_top,setup_slack_ns,0.415818
-hzd_top,synth_cells,13287
-hzd_top,timed_endpoints,26624
-hzd_top,wire_length_um,1.55029e+06
+hzd_top,power_mw,197.114
+hzd_top,setup_slack_ns,0.464145
+hzd_top,synth_cells,13342
+hzd_top,timed_endpoints,26621
+hzd_top,wire_length_um,1.56268e+06

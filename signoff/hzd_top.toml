@@ -199,5 +199,5 @@ load_ff = 20
 # (build/hzd_top/supply_taps.toml, written by flow/scripts/top_pdn.tcl)
 [power]
 sources.VDD_LANE = [["TopMetal2", 97.98, 21.34], ["TopMetal2", 2420.13, 21.34], ["TopMetal2", 2462.63, 21.34], ["TopMetal2", 76.73, 2712.94], ["TopMetal2", 119.23, 2712.94], ["TopMetal2", 2441.38, 2712.94]]
-sources.VDD_AON = [["TopMetal2", 2768.21, 71.34], ["TopMetal2", 2786.54, 71.34], ["TopMetal2", 2804.87, 71.34], ["TopMetal2", 2768.21, 2662.94], ["TopMetal2", 2786.54, 2662.94], ["TopMetal2", 2804.87, 2662.94]]
-sources.VSS = [["TopMetal2", 187.98, 46.34], ["TopMetal2", 2851.54, 46.34], ["TopMetal2", 2916.54, 46.34], ["TopMetal2", 166.73, 2687.94], ["TopMetal2", 209.23, 2687.94], ["TopMetal2", 2884.04, 2687.94]]
+sources.VDD_AON = [["TopMetal2", 2768.69, 71.34], ["TopMetal2", 2787.02, 71.34], ["TopMetal2", 2805.35, 71.34], ["TopMetal2", 2768.69, 2662.94], ["TopMetal2", 2787.02, 2662.94], ["TopMetal2", 2805.35, 2662.94]]
+sources.VSS = [["TopMetal2", 187.98, 46.34], ["TopMetal2", 2852.02, 46.34], ["TopMetal2", 2917.02, 46.34], ["TopMetal2", 166.73, 2687.94], ["TopMetal2", 209.23, 2687.94], ["TopMetal2", 2884.52, 2687.94]]

@@ -4,7 +4,33 @@ Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's im
 
 ![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-Release 1.3 is **signed off** at both levels: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.3; the picture is its top (release run of 1.3, commit de1f3a6).
+Release 1.4 is **signed off** at both levels: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.4; the picture is its top (release run of 1.4, commit cd3113d).
+
+## Release 1.4
+
+Release 1.4 is the design of commit cd3113d, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run of 1.4, `runs/release_1_4.rst`, 78 minutes). Every one of its 24 steps passed and the command ended `make signoff: every step passed (24 steps)`.
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `hzd_top` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+
+It is release 1.3 with one fault of the top's AXI4-Lite port mended at its cause (commit ecf65c9): a read or write whose ready had already risen when `rst_pix_n` fell was accepted at the next clk_cfg edge inside the reset, so the read returned a reset value and the write was answered OKAY and lost. `cfg_arready`, `cfg_awready` and `cfg_wready` now fall at once with `rst_pix_n`, and such a request is taken after the reset. The run `port_ready` of `make faults` sweeps the fall of `rst_pix_n` over 48 transfers: it fails on release 1.3's RTL (56 errors, 12 transfers accepted inside the reset) and passes on 1.4's. The interface manual, specification, integration notes and the review table's DR-13 row describe the mended port.
+
+The partition is unchanged (its DEF and netlist are the same byte for byte in both runs of `runs/release_1_4.rst`). The top was laid out anew. Its first `make signoff`, of ecf65c9, failed the top's electrical check (`place8018/X` at 617.2 fF against 600, a net rerouted after its neighbour was sized in the second post-route round) and flat timing (-0.064 ns into a `u_lane1` collar register, behind a `sg13g2_buf_1` at a 1.02 ns slew that the partition's scalar setup time does not see). Commit cd3113d adds a third post-route round, which adds no diodes beside the partitions' output gates, and sizes up the driver of any partition input whose setup slack is less than its slew. The post-route repair is a stage of the flow, so no ECO script or metal patch of an earlier layout is kept.
+
+| Top figure | Release 1.3 (de1f3a6) | Release 1.4 (cd3113d) |
+|---|---|---|
+| Die | 2,990.72 x 2,744.28 um, 8.207 mm2 | 2,991.20 x 2,744.28 um, 8.209 mm2 |
+| Antenna diodes | 1,349 | 1,462 |
+| Static drop, VDD_LANE, VDD_AON, VSS | 0.435%, 0.184%, 0.420% | 0.435%, 0.210%, 0.415% |
+| Setup, slow corner | +0.416 ns | +0.464 ns |
+| Hold, fast corner, every mode | +0.053 ns | +0.061 ns |
+| Hold, clk_pix to clk_cfg and back, fast | +0.116 ns, +0.122 ns | +0.115 ns, +0.064 ns |
+| Flat timing, setup and hold | +0.346 ns, +0.049 ns | +0.331 ns, +0.049 ns |
+| Power with the lanes | 197.2 mW | 197.1 mW |
+
+Both columns are from the release runs' records. `--record` renewed the top's rows of `runs/signoff.csv`, and `top-taps` rewrote the `[power]` section of `signoff/hzd_top.toml` for the 0.48 um wider grid; both are committed as the run wrote them, so both views listings give the commit as `cd3113d-dirty`. `make signoff` at commit de1f3a6 rebuilds release 1.3, at c07f537 release 1.2, at ac87d3c release 1.1 and at 61994d5 release 1.0.
 
 ## Release 1.3
 
@@ -112,7 +138,7 @@ Its main figures: top 3,828.00 x 2,744.28 um (10.505 mm2), setup +0.175 ns, hold
 
 ## Targets
 
-Every figure comes from the release run of 1.3 (commit de1f3a6), unless its source says otherwise.
+Every figure comes from the release run of 1.4 (commit cd3113d), unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -121,37 +147,37 @@ Every figure comes from the release run of 1.3 (commit de1f3a6), unless its sour
 | Coverage, lines and branches | 90% | lane 100% and 98.63%, top 99.75% and 97.62%, with the extra benches; at a release, the main bench alone, lane 98.97% and 97.26%, top 99.49% and 97.39% | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 29 and 18, with the extra benches; at a release lane 29 and 19, top 28 and 16; 1 survivor in the lane and 3 in the top listed | sign-off, `tb/pending` |
 | Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | sign-off |
-| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,156 | sign-off |
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release_1_3.rst` |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.416 ns, hold +0.053 ns at the fast corner in every mode, 197.2 mW with the lanes, clock pin slew 87.6 ps, DRC and LVS clean, antenna clean with the partitions' gate areas | `runs/release_1_3.rst` |
-| Outline goals | lane 1.423 mm2, top 10.555 mm2, and top at most 9.0 mm2 (release 1.1) | lane 2,138.40 x 661.50 um (1.415 mm2), top 2,990.72 x 2,744.28 um (8.207 mm2) | sign-off |
-| Hold between clk_pix and clk_cfg, fast corner (release 1.1) | at least +0.040 ns both ways | clk_pix to clk_cfg +0.116 ns, clk_cfg to clk_pix +0.122 ns | `make clock-insertion` |
-| Flat timing, both levels, every mode | no negative slack; hold at least +0.040 ns at the fast corner (release 1.1) | setup +0.346 ns, hold +0.049 ns | `runs/release_1_3.rst` |
-| Static IR drop | 0.6% lane, 1.0% top; 0.85% a rail at the top (release 1.1) | lane 0.06%, top 0.435% (VDD_LANE), 0.184% (VDD_AON), 0.420% (VSS) | sign-off |
-| Idle power, standard cells | at most 15% of full load | 5.70 mW against 131.57 mW, 4.3% | `runs/release_1_3.rst` |
+| Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,170 | sign-off |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release_1_4.rst` |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.464 ns, hold +0.061 ns at the fast corner in every mode, 197.1 mW with the lanes, clock pin slew 58.0 ps, DRC and LVS clean, antenna clean with the partitions' gate areas | `runs/release_1_4.rst` |
+| Outline goals | lane 1.423 mm2, top 10.555 mm2, and top at most 9.0 mm2 (release 1.1) | lane 2,138.40 x 661.50 um (1.415 mm2), top 2,991.20 x 2,744.28 um (8.209 mm2) | sign-off |
+| Hold between clk_pix and clk_cfg, fast corner (release 1.1) | at least +0.040 ns both ways | clk_pix to clk_cfg +0.115 ns, clk_cfg to clk_pix +0.064 ns | `make clock-insertion` |
+| Flat timing, both levels, every mode | no negative slack; hold at least +0.040 ns at the fast corner (release 1.1) | setup +0.331 ns, hold +0.049 ns | `runs/release_1_4.rst` |
+| Static IR drop | 0.6% lane, 1.0% top; 0.85% a rail at the top (release 1.1) | lane 0.06%, top 0.435% (VDD_LANE), 0.210% (VDD_AON), 0.415% (VSS) | sign-off |
+| Idle power, standard cells | at most 15% of full load | 5.64 mW against 131.52 mW, 4.3% | `runs/release_1_4.rst` |
 | Antenna, strict copy of the kit's deck (release 1.2) | no gate over 220, of which the help lets 200 to 220 stand | 2 gates, both inside the partition's line buffer 0 SRAM, 219.8 and 205.6 | `make strict-antenna` |
-| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release_1_3.rst` |
-| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release_1_3.rst` |
-| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 555, 555, 555, 552, 364 | `runs/release_1_3.rst` |
-| Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths from 49 registers (378 paths at the freeze) | `runs/reset_crossing.rst`, `runs/release_1_3.rst` |
-| Top-level fault tests, `make faults` | each fails on release 1.2's RTL and passes on the mended RTL | 24, 4, 5 and 16 errors on release 1.2's RTL, 0 on release 1.3's | `runs/top_faults.rst` |
+| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release_1_4.rst` |
+| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release_1_4.rst` |
+| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 555, 555, 555, 552, 364 | `runs/release_1_4.rst` |
+| Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths from 49 registers (378 paths at the freeze) | `runs/reset_crossing.rst`, `runs/release_1_4.rst` |
+| Top-level fault tests, `make faults` | each fails on the RTL of the release it mends and passes on the mended RTL | `port_reset`, `bist_reset`, `lane_lag`, `cfg_copy`: 24, 4, 5 and 16 errors on release 1.2's RTL; `port_ready`: 56 errors on release 1.3's; 0 on release 1.4's | `runs/top_faults.rst`, `runs/release_1_4.rst` |
 | Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `make lane-check-final` |
 
 ## Status
 
-Closed for release 1.3: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench, the extra bench that plants SRAM faults and watches the root gates, and the extra bench of the four top-level faults; the RTL of every unit, frozen at commit b427cec and changed since by the DR-13 fix and the mends of the four top-level faults; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair.
+Closed for release 1.4: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench, the extra bench that plants SRAM faults and watches the root gates, and the extra bench of the top-level faults; the RTL of every unit, frozen at commit b427cec and changed since by the DR-13 fix, the mends of the four top-level faults of release 1.2 and the mend of the AXI4-Lite acceptance inside `rst_pix_n` of release 1.3; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair; release 1.4's third post-route round and partition-input slew repair.
 
-Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors (one in the lane, three in the top), among them the `first_line` condition that differs only on lines shorter than the interface allows, and the two gates inside the SRAM of line buffer 0 of each lane that the strict antenna deck marks at 219.8 and 205.6, over its 200 and within the 220 that may stand, in the partition's own wiring as released since 1.0 (at its SRAM's `A_ADDR[3]` and `A_ADDR[8]`, whose repair runs to the limit and does not count the SRAM's own wire). The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`; it was not run on release 1.3's.
+Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors (one in the lane, three in the top), among them the `first_line` condition that differs only on lines shorter than the interface allows, and the two gates inside the SRAM of line buffer 0 of each lane that the strict antenna deck marks at 219.8 and 205.6, over its 200 and within the 220 that may stand, in the partition's own wiring as released since 1.0 (at its SRAM's `A_ADDR[3]` and `A_ADDR[8]`, whose repair runs to the limit and does not count the SRAM's own wire). The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`; it was not run on release 1.3's or 1.4's.
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, holds the verdict of `make signoff` to the steps tables of the release runs of 1.0 to 1.3, which pass, and to three bad ones (`make signoff-verdict`), and runs the strict antenna check on a bare gate, which must fail, and on the same gate with a diode, which must pass (`make strict-antenna-bad`).
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, holds the verdict of `make signoff` to the steps tables of the release runs of 1.0 to 1.4, which pass, and to three bad ones (`make signoff-verdict`), and runs the strict antenna check on a bare gate, which must fail, and on the same gate with a diode, which must pass (`make strict-antenna-bad`).
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the bench in Verilator |
-| `make probe`, `make faults` | run the extra benches in Verilator: the probes that plant SRAM faults and watch the root gates, and the tests of the top-level reset and table-copy faults found after release 1.2 |
+| `make probe`, `make faults` | run the extra benches in Verilator: the probes that plant SRAM faults and watch the root gates, and the tests of the top-level reset and table-copy faults found after releases 1.2 and 1.3 |
 | `make lane-place`, `make lane-final`, `make lane-views` | lane through placement, to GDS, and its LEF and Liberty views |
 | `make top-place` and later stages | the top with the lanes as macros |
 | `make top-final`, `make top-views` | the top to GDS, and its LEF and Liberty views |
