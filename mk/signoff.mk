@@ -28,7 +28,7 @@ early-top: lane-place
 	$(MAKE) --no-print-directory reset-crossing reset-crossing-bad TOP_LANE_VIEWS=build/hzd_top/lane_views
 	$(SIGNOFF) run signoff/hzd_top.toml --early build/hzd_top/1_synth.v --out build/signoff/early_top
 
-test: function-lane function-top flow-gate early-lane early-top signoff-verdict strict-antenna-bad
+test: function-lane function-top flow-gate early-lane early-top signoff-verdict strict-antenna-bad mutants-bad
 	@echo "make test: every step passed"
 
 # the top's run reads the lane's, so the lane goes first
