@@ -1,10 +1,12 @@
-# strict antenna check of the top's GDS, the partitions' cells inside it (scripts/strict_antenna.py)
+# strict antenna check of the partition's GDS and of the top's, the partitions' cells inside it (scripts/strict_antenna.py)
 STRICT_ANTENNA_DIR := build/strict_antenna
+STRICT_ANTENNA_LANE_GDS ?= build/hzd_lane/6_final.gds
 STRICT_ANTENNA_GDS ?= build/hzd_top/6_final.gds
 
 .PHONY: strict-antenna strict-antenna-bad
 
 strict-antenna:
+	scripts/strict_antenna.sh $(STRICT_ANTENNA_LANE_GDS) hzd_lane $(STRICT_ANTENNA_DIR)/lane
 	scripts/strict_antenna.sh $(STRICT_ANTENNA_GDS) hzd_top $(STRICT_ANTENNA_DIR)/top
 
 # a gate under 300 um of Metal2 must fail, and the same gate with a diode on its Metal1 must pass

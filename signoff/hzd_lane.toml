@@ -6,6 +6,10 @@ synth = "build/hzd_lane/1_synth.v"
 odb = "build/hzd_lane/6_final.odb"
 gds = "build/hzd_lane/6_final.gds"
 
+# the kit's recommended rules too, which sign-off leaves out above 10,000 cells unless asked
+[decks]
+extra_rules = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hzd_lane/func.sdc"]

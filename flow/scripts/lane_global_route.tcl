@@ -6,6 +6,18 @@ source [file dirname [info script]]/lane_slack.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set report $::env(REPORTS_DIR)/5_1_grt.rpt
 
+# antenna diodes at the line buffers' pins, just outside their south halo
+source [file dirname [info script]]/block_diodes.tcl
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} { lappend srams $inst }
+}
+set diodes [add_block_diodes $srams antenna_sram [lindex $::env(MACRO_HALO) 1]]
+puts "global route: $diodes diodes at the SRAMs' pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # routing resources
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment

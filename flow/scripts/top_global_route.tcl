@@ -2,46 +2,16 @@ set ::clock_tree_built 1
 set stage_input build/hzd_top/4_cts.odb
 source [file dirname [info script]]/top_load.tcl
 
-set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set report build/hzd_top/5_1_grt.rpt
 
-# antenna diodes at the partitions' edges
-# the partitions' abstracts carry no antenna areas, so the router would see their pins as harmless:
-# each partition input gets a diode beside its pin, and each gate that a partition drives one beside the gate
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {iterm x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master antenna_partition_$diodes]
-  [$diode findITerm A] connect [$iterm getNet]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diodes
+# antenna diodes at the partitions' pins, just outside their halo
+source [file dirname [info script]]/block_diodes.tcl
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hzd_lane"} { lappend lanes $inst }
 }
-
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "hzd_lane"} continue
-  set box [$lane getBBox]
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      # just outside the partition's halo, on the side of the pin
-      lassign [$iterm getAvgXY] found x y
-      set gap [expr {round(7 * $dbu)}]
-      set x [expr {2 * $x < [$box xMin] + [$box xMax] ? [$box xMin] - $gap - [$diode_master getWidth] : [$box xMax] + $gap}]
-      add_diode $iterm $x $y
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load getInst] eq $lane || ![$load isInputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $load [expr {$x - [$diode_master getWidth]}] $y
-      }
-    }
-  }
-}
+set diodes [add_block_diodes $lanes antenna_partition 7.0]
 puts "global route: $diodes diodes at the partitions' pins"
 global_connect
 detailed_placement
