@@ -10,6 +10,10 @@ synth = "build/hzd_top/1_synth.v"
 odb = "build/hzd_top/6_final.odb"
 gds = "build/hzd_top/6_final.gds"
 
+# the kit's recommended rules too, which sign-off leaves out above 10,000 cells unless asked
+[decks]
+extra_rules = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hzd_top/func.sdc"]
@@ -56,7 +60,7 @@ top = "hzd_fault_tb"
 files = ["tb/hzd_fault_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=port_reset", "+test=port_ready", "+test=bist_reset", "+test=lane_lag", "+test=cfg_copy"]
+plusargs = ["+test=port_reset", "+test=port_ready", "+test=bist_reset", "+test=bist_length", "+test=lane_lag", "+test=cfg_copy"]
 
 # release 1.1: the outline from measured power, about 3,280 um wide at the column's height
 # (the specification's section on trunk widths); the locked goal of 10,555,000 stays beside it

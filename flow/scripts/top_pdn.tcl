@@ -111,10 +111,14 @@ foreach net {VDD_LANE VSS VDD_AON} index {0 1 2} {
 
 # straps on TopMetal2 across the partitions and the east region, ending on the trunks
 # VDD_LANE and VSS join the partitions' TopMetal1 pins, VDD_AON feeds the west strip
+# lines over 5 um wide that run side by side for more than 50 um need 5 um between them (TM2.bR)
+set strap_width 8.0
+set strap_spacing 5.0
+set strap_group [expr {3 * $strap_width + 2 * $strap_spacing}]
 set strap_y0 [expr {$edge_band + 5.0}]
 set strap_span [expr {$core_y1 - $core_y0 - 2 * $edge_band - 10.0}]
-add_pdn_stripe -grid top -layer TopMetal2 -nets {VDD_LANE VSS VDD_AON} -width 8.0 -spacing 4.0 \
-  -offset $strap_y0 -pitch 60.0 -number_of_straps [expr {int(($strap_span - 32.0) / 60.0) + 1}]
+add_pdn_stripe -grid top -layer TopMetal2 -nets {VDD_LANE VSS VDD_AON} -width $strap_width -spacing $strap_spacing \
+  -offset $strap_y0 -pitch 60.0 -number_of_straps [expr {int(($strap_span - $strap_group) / 60.0) + 1}]
 
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
