@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
 
 # setup and hold on the extracted layout; pin swaps and removals would leave wires on the wrong pins
 # no repair_design here: it splits nets whose extracted parasitics then stay in place, and counts diodes as fanout
+# hold is repaired to 0.06 ns, since the reroute and the final extraction take up to 10 ps of it
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0.06 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
