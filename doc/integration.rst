@@ -3,12 +3,12 @@ Hazebrouck-D2D integration
 
 ``hzd_top`` is placed in the chip as one hard block in IHP SG13G2. It holds the four lane partitions ``hzd_lane`` on the switched supply VDD_LANE and the register file, merge, record buffer, memory BIST controller and TAP on VDD_AON, and it runs at 115.2 MHz. Port and register behaviour is defined in the interface manual and the design in the specification. Each figure measured on the layout names the run that made it, and the runs are listed under Runs.
 
-These notes describe release 1.4 (commit cd3113d). Its top is release 1.2's with the RTL mends of commit 807fc2d and 03fed2b (run record of the four top-level faults) and of commit ecf65c9 (release run of 1.4), laid out again on the outline, supply trunks and taps of release 1.1 (commit ac87d3c), 2.40 um wider, with the post-route repair of the release run of 1.4. Release 1.2 (commit c07f537) added antenna values to the abstracts and repairs the top's antennas with room for the wire inside the macros (run record of the antenna repair). The partition's layout, the ports, their sides and the constraints other than the bound on ``trst_n`` into clk_pix are those of release 1.0. Figures marked (release run) come from the release run of 1.4, and figures of earlier releases are named as such.
+These notes describe release 1.5 (commit 66cb6f6). Its RTL is release 1.4's, which is release 1.2's with the RTL mends of commit 807fc2d and 03fed2b (run record of the four top-level faults) and of commit ecf65c9 (release run of 1.4). The top is laid out on the outline, supply trunks and taps of release 1.1 (commit ac87d3c), 2.40 um wider, with the post-route repair of the release run of 1.4 and TopMetal2 straps 5 um apart (release run of 1.5). Release 1.2 (commit c07f537) added antenna values to the abstracts and repairs the top's antennas with room for the wire inside the macros (run record of the antenna repair). The partition's floorplan, the ports, their sides and the constraints other than the bound on ``trst_n`` into clk_pix are those of release 1.0, and since release 1.5 the partition has a diode beside every input of its SRAMs and beside every gate that they drive (release run of 1.5). Figures marked (release run) come from the release run of 1.5, and figures of earlier releases are named as such.
 
 Outline and pins
 ----------------
 
-The block is 2,991.20 x 2,744.28 um (8.209 mm2, against 2,990.72 x 2,744.28 um in release 1.3, 2,988.80 x 2,744.28 um in release 1.2 and 3,828.00 x 2,744.28 um in release 1.0) with its origin at the lower left corner (release run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
+The block is 2,991.20 x 2,744.28 um (8.209 mm2, as in release 1.4, against 2,990.72 x 2,744.28 um in release 1.3, 2,988.80 x 2,744.28 um in release 1.2 and 3,828.00 x 2,744.28 um in release 1.0) with its origin at the lower left corner (release run). The views describe it in R0, and the sides below are for that orientation. The pin list is the LEF view ``hzd_top.lef``, which holds every signal pin with its shape and layer and the supply taps.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ VDD_LANE feeds the four partitions and VDD_AON feeds the rest of the block. Both
      - off
      - 0 V
 
-At the workload of the sign-off, at the typical corner, the block takes 197.1 mW. The four partitions take 178.1 mW of it on VDD_LANE, at the 44.54 mW of the partition's own sign-off each, and the top's own cells 19.0 mW on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.435% on VDD_LANE (at ``u_lane1``), 0.210% on VDD_AON (at the partitions' clock spine buffer ``clkbuf_lanes_2``, east of the partitions) and 0.415% on VSS (at ``u_lane2``), and inside each partition a further 0.06% (release run). Release 1.3 dropped 0.435%, 0.184% and 0.420%, release 1.2 0.435%, 0.200% and 0.429%. Release 1.0 dropped 0.37%, 0.73% and 0.32% on a wider outline.
+At the workload of the sign-off, at the typical corner, the block takes 197.2 mW. The four partitions take 178.3 mW of it on VDD_LANE, at the 44.57 mW of the partition's own sign-off each, and the top's own cells 18.9 mW on VDD_AON. The static drop from the taps to the partitions and the top's cells at that power is 0.435% on VDD_LANE (at ``u_lane1``), 0.176% on VDD_AON (at the partitions' clock spine buffer ``clkbuf_lanes_2``, east of the partitions) and 0.415% on VSS (at ``u_lane2``), and inside each partition a further 0.06% (release run). Release 1.4 dropped 0.435%, 0.210% and 0.415%, release 1.3 0.435%, 0.184% and 0.420%, release 1.2 0.435%, 0.200% and 0.429%. Release 1.0 dropped 0.37%, 0.73% and 0.32% on a wider outline.
 
 The power intent is in ``upf/hzd_top.upf`` and ``upf/hzd_lane.upf`` (UPF 2.1). The top's file creates the supply ports VDD_AON, VDD_LANE and VSS, the domain ``PD_AON`` for the block and ``PD_LANE`` for ``u_lane0`` to ``u_lane3``, the two power states above and one isolation strategy for each lane. The chip's UPF loads it with ``load_upf`` in the scope of the block's instance and connects the three supply ports to its own nets. The partition's file describes one ``hzd_lane`` alone, with its supply ports VDD and VSS and the states ``ON`` and ``OFF``, and is loaded in the scope of each ``u_laneN`` by a flow that descends into the partitions. No tool of the project's flow or sign-off reads the UPF. The isolation that it states is checked by the four-state isolation simulation on the final netlist (release run).
 
@@ -169,18 +169,18 @@ The constraints define clk_pix and clk_cfg at their own ports with rising edges 
      - Hold, fast
    * - clk_pix
      - clk_cfg
-     - 2.011 ns
-     - 0.497 ns
-     - 3.659 ns
-     - 0.115 ns
+     - 1.308 ns
+     - 0.505 ns
+     - 3.731 ns
+     - 0.102 ns
    * - clk_cfg
      - clk_pix
-     - 4.232 ns
-     - 0.331 ns
-     - 4.890 ns
-     - 0.064 ns
+     - 4.166 ns
+     - 0.497 ns
+     - 4.854 ns
+     - 0.130 ns
 
-Both rows are the clock measurement's (``make clock-insertion``), which takes setup and hold from the capture clock's path group. The clk_cfg tree trails the top's clk_pix registers by about 0.13 ns at the fast corner (design review DR-19), and the post-route repair gives the clk_pix to clk_cfg endpoints delay cells, so that the hold slack of 0.115 ns, at ``u_regfile.cfg_rdata[13]`` in the last post-route round's report, allows a clk_cfg edge to trail clk_pix by that much beyond the uncertainty, and the 0.064 ns of the reverse direction, at ``u_power_ctrl.lane_running[3]``, allows it to lead by that much. Release 1.3 had 0.116 and 0.122 ns, release 1.2 0.105 and 0.129 ns, and release 1.0 0.002 and 0.128 ns. The top's worst hold slack in sign-off, 0.061 ns at the fast corner in every mode, is on clk_pix paths. The recovery and removal slack of the registers that ``rst_cfg_n`` clears, timed from clk_pix, is 4.944 and 0.938 ns at the slow corner and 7.088 and 0.316 ns at the fast corner.
+Both rows are the clock measurement's (``make clock-insertion``), which takes setup and hold from the capture clock's path group. The clk_cfg tree trails the top's clk_pix registers by about 0.20 ns at the fast corner, mean against mean (design review DR-19), and the post-route repair gives the clk_pix to clk_cfg endpoints delay cells, so that the hold slack of 0.102 ns, at ``u_regfile.cfg_rdata[13]`` in the final stage's report, allows a clk_cfg edge to trail clk_pix by that much beyond the uncertainty, and the 0.130 ns of the reverse direction, at ``u_power_ctrl.lane_running[2]``, allows it to lead by that much. Release 1.4 had 0.115 and 0.064 ns, release 1.3 0.116 and 0.122 ns, release 1.2 0.105 and 0.129 ns, and release 1.0 0.002 and 0.128 ns. The top's worst hold slack in sign-off, 0.065 ns at the fast corner in every mode, is on a clk_pix path into the record buffer's SRAM. The recovery and removal slack of the registers that ``rst_cfg_n`` clears, timed from clk_pix, is 5.280 and 0.866 ns at the slow corner and 7.191 and 0.263 ns at the fast corner.
 
 tck is asynchronous to both. The BIST start and the BIST status cross between tck and clk_pix through synchronisers, and each crossing is bounded to one clk_pix period.
 
@@ -201,82 +201,82 @@ The clock insertion delay of each level is the latency from its clock port to th
      - clk_pix
      - slow
      - 2,217
-     - 3.937 ns
-     - 4.132 ns
-     - 4.078 ns
-     - 0.195 ns
+     - 3.866 ns
+     - 4.090 ns
+     - 3.913 ns
+     - 0.224 ns
    * - ``hzd_top``
      - clk_pix
      - fast
      - 2,217
-     - 1.563 ns
-     - 1.752 ns
-     - 1.625 ns
-     - 0.189 ns
+     - 1.539 ns
+     - 1.732 ns
+     - 1.561 ns
+     - 0.193 ns
    * - ``hzd_top``
      - clk_cfg
      - slow
      - 364
-     - 4.041 ns
-     - 4.220 ns
-     - 4.201 ns
-     - 0.179 ns
+     - 4.075 ns
+     - 4.246 ns
+     - 4.225 ns
+     - 0.171 ns
    * - ``hzd_top``
      - clk_cfg
      - fast
      - 364
-     - 1.689 ns
-     - 1.789 ns
-     - 1.753 ns
-     - 0.099 ns
+     - 1.698 ns
+     - 1.795 ns
+     - 1.762 ns
+     - 0.096 ns
    * - ``hzd_top``
      - tck
      - slow
      - 66
+     - 0.669 ns
      - 0.772 ns
-     - 0.876 ns
-     - 0.852 ns
-     - 0.103 ns
+     - 0.749 ns
+     - 0.104 ns
    * - ``hzd_top``
      - tck
      - fast
      - 66
-     - 0.321 ns
-     - 0.363 ns
-     - 0.351 ns
+     - 0.275 ns
+     - 0.317 ns
+     - 0.308 ns
      - 0.042 ns
    * - ``hzd_top``, partition clock pins
      - clk_pix
      - slow
      - 4 pins
-     - 1.165 ns
-     - 1.440 ns
-     - 1.262 ns
-     - 0.275 ns
+     - 1.137 ns
+     - 1.403 ns
+     - 1.251 ns
+     - 0.266 ns
    * - ``hzd_top``, partition clock pins
      - clk_pix
      - fast
      - 4 pins
-     - 0.538 ns
-     - 0.582 ns
-     - 0.554 ns
-     - 0.044 ns
+     - 0.533 ns
+     - 0.566 ns
+     - 0.549 ns
+     - 0.032 ns
    * - ``hzd_lane``
      - clk_pix
      - slow
      - 2,484
-     - 2.165 ns
-     - 2.734 ns
-     - 2.451 ns
-     - 0.569 ns
+     - 2.185 ns
+     - 2.733 ns
+     - 2.463 ns
+     - 0.548 ns
    * - ``hzd_lane``
      - clk_pix
      - fast
      - 2,484
-     - 0.874 ns
-     - 1.134 ns
-     - 1.006 ns
-     - 0.259 ns
+     - 0.881 ns
+     - 1.131 ns
+     - 1.010 ns
+     - 0.250 ns
 
 Each port budget is the time that the chip may use outside the block. It counts from the clock edge as it reaches the block's register nearest the mean arrival above, at every corner, and not from the edge at the clock port. At the slow corner an input of ``pixN_*`` may therefore arrive up to 3.9 ns after the edge reaches that register, about 7.9 ns after the edge at the ``clk_pix`` pin, and the chip's register that launches it is best clocked at about that mean. The Liberty views carry the block's side of each port path with the clock latency from the port, so the chip's timing on them checks the real boundary. The registers on port paths lie within 0.127 ns of the mean at the top and within 0.286 ns inside the partition (release run).
 
@@ -437,7 +437,7 @@ The MBIST simulation on the final netlists of both levels read ``FAIL`` 0x0000 a
 Views
 -----
 
-``make views`` collects the views of both levels into ``build/views/hzd_top/`` and ``build/views/hzd_lane/`` from the final builds and writes a listing ``views.txt`` in each, with every file's corner or mode, the stage that made it, its source and the commit at the time. The listings of the release run of 1.4 are kept as ``runs/views_hzd_top.txt`` and ``runs/views_hzd_lane.txt``, copied unchanged. They give the commit as ``cd3113d-dirty``, because the run's ``signoff run --record`` had renewed ``runs/signoff.csv`` and ``top-taps`` the ``[power]`` section of ``signoff/hzd_top.toml`` in the clone before ``make views`` ran, and those were the checkout's only changes. The top's GDS holds the partitions' and the record SRAMs' layouts and is complete. The partition's views are needed beside it for simulation, for LVS with the top's netlist and for flat timing.
+``make views`` collects the views of both levels into ``build/views/hzd_top/`` and ``build/views/hzd_lane/`` from the final builds and writes a listing ``views.txt`` in each, with every file's corner or mode, the stage that made it, its source and the commit at the time. The listings of the release run of 1.5 are kept as ``runs/views_hzd_top.txt`` and ``runs/views_hzd_lane.txt``, copied unchanged. They give the commit as ``66cb6f6-dirty``, because the run's ``signoff run --record`` had renewed ``runs/signoff.csv`` in the clone before ``make views`` ran, and that was the checkout's only change. The top's GDS holds the partitions' and the record SRAMs' layouts and is complete. The partition's views are needed beside it for simulation, for LVS with the top's netlist and for flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +447,13 @@ Views
      - Checked against
    * - ``NAME.gds``
      - final layout
-     - sign-off DRC and LVS, both clean, with the SRAMs and, at the top, the partitions as black boxes that passed on their own. Density was not checked.
+     - sign-off DRC and LVS, both clean, with the SRAMs and, at the top, the partitions as black boxes that passed on their own. The kit's extra DRC rules ran in the ``--record`` runs, since a ``--release`` run of over 10,000 cells leaves them out. Density was not checked.
    * - ``NAME.lef``
      - abstract with pins, supply taps or straps and obstructions, and each signal pin's antenna values: the gate and diffusion area on its net and the level's own wire on it by layer (``flow/scripts/antenna_lef.py``)
      - For the partition, the top's sign-off, which holds it to the partition's layout, and whose antenna check reads the gate areas. For the top, nothing.
    * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - timing model from the extracted layout, one session for each corner, without the driving cells and derates of the constraints, with the clock tree latency from the port
-     - For the partition, the top's sign-off timing, and flat timing, which reads the partitions' netlists in their place and agrees with sign-off on the top's own worst path, +0.464 ns at the slow corner, and finds +0.331 ns on a path from ``u_mbist.mbist_data`` into ``u_lane1`` (release run). For the top, nothing.
+     - For the partition, the top's sign-off timing, and flat timing, which reads the partitions' netlists in their place and finds +0.118 ns on a path from ``u_mbist.mbist_data`` into ``B_BIST_DIN`` of an SRAM in ``u_lane0``, against +0.268 ns on the top's own worst path in sign-off (release run). For the top, nothing.
    * - ``NAME.v``
      - final netlist without fill cells and antenna diodes, for simulation
      - the own simulations and flat timing ran on the same netlist with its antenna diodes (release run)
@@ -503,7 +503,7 @@ The pending list (``tb/pending``) holds every open item with its reason. These a
 
 - The partition's aspect ratio is 3.23:1 against the specified 1.5:1, since the three line buffer SRAMs must stand in one row along the north edge (DR-1, lane layout check in the release run).
 - Mutants that the bench cannot observe survive within the bars of 26 of 30 and 14 of 20 control mutants. Each level keeps the latch condition of ``first_line`` in the lane control, which changes the results only on lines shorter than about 14 columns, and the interface forbids such lines. The top also keeps two survivors that change nothing at its outputs from a known start: ``rst_handshake_n``'s ``pix_release || axi_live`` held at 1 in ``hzd_clock_reset``, and the activity flag of lane 1's control never reset. The extra benches, which reach inside the design or drive the lanes apart, catch the others, but they do not count at a release. At the release sign-off of each level, which runs the design's own bench alone, the lane catches 29 of 30 and 19 of 20 and the top 28 of 30 and 16 of 20. Each kept survivor and its reason are in the pending list.
-- A stricter copy of the kit's antenna deck, which credits a diode only from the layer that joins it to the gate, marks two gates in the GDS of the release run over its ratio of 200 on cumulative metal area, both inside the SRAM of line buffer 0 of every lane: 219.8 at (390.89, 483.9) um and 205.6 at (364.37, 473.5) um in the partition's own coordinates, within the 220 that the kit's help lets stand, so the project's strict antenna check (``make strict-antenna``) passes. They are the partition's own wiring, as in releases 1.0 and 1.1: the SRAM pins beside them, ``A_ADDR[3]`` and ``A_ADDR[8]``, read 192.2 and 146.7 at Metal3 in OpenROAD's check of the partition, to which the SRAM's own Metal2 adds 85 and 72 by the kit's LEF, since the partition's antenna repair runs to the limit and counts no wire inside a macro, as the top's did before release 1.2. No gate on the top's own nets is marked; release 1.1's GDS had four, up to 501.5, which release 1.2's antenna values and repair removed (run record of the antenna repair). Sign-off's antenna check passes at both levels and, at the top, now reads the partitions' gate areas; the kit's own antenna deck, run by hand after the release runs, found nothing in the GDS of release 1.1 or of release 1.2, and was not run on release 1.3's or 1.4's (pending item ``hzd_lane.strict_antenna``).
+- Sign-off's antenna check and a stricter copy of the kit's antenna deck, which credits a diode only from the layer that joins it to the gate (``make strict-antenna``), mark no gate in either level's GDS of the release run. Release 1.4's GDS had two, inside the SRAM of line buffer 0 of every lane, at 219.8 and 205.6 against 200. The kit's own antenna deck was last run by hand on release 1.2's GDS and found nothing, and it was not run on the GDS of releases 1.3 to 1.5.
 
 Runs
 ----
@@ -515,7 +515,10 @@ Runs
      - Run
      - Record
    * - release run
-     - ``make signoff`` at commit cd3113d (release 1.4) in a clean clone into an empty build folder, started 13:17 UTC, with no step by hand, the partition at six threads and the top at eight. It takes both levels to GDS and views, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks, the clock measurement, flat timing, idle power and the strict antenna check. Every one of its 24 steps passed.
+     - ``make signoff`` at commit 66cb6f6 (release 1.5) in a clean clone into an empty build folder, started 09:01 UTC, with no step by hand, the partition at six threads and the top at eight. It takes both levels to GDS and views, signs off each level with ``signoff run --record`` and then ``signoff run --release``, and runs the project's own checks, the clock measurement, flat timing, idle power and the strict antenna check of both GDS. Every one of its 24 steps passed.
+     - Release run of 1.5
+   * - release 1.4 run
+     - ``make signoff`` at commit cd3113d (release 1.4) in a clean clone into an empty build folder, started 13:17 UTC, with no step by hand. Every one of its 24 steps passed.
      - Release run of 1.4
    * - release 1.3 run
      - ``make signoff`` at commit de1f3a6 (release 1.3) in a clean clone into an empty build folder, started 04:56 UTC, with no step by hand. Every one of its 24 steps passed.

@@ -50,7 +50,7 @@ signoff:
 	SIGNOFF_TOP_THREADS=8 scripts/make_signoff.sh
 
 # the verdict of make signoff on the steps tables of the release runs (release 1.0's runs/release_steps.txt,
-# whose top-check-bad line ends in FAIL text, release 1.1's to 1.4's runs/release_1_*_steps.txt, and
+# whose top-check-bad line ends in FAIL text, release 1.1's to 1.5's runs/release_1_*_steps.txt, and
 # runs/release_first_steps.txt, with three failed steps), and on release 1.0's table with its last step
 # dropped and with a garbled line, which must fail
 VERDICT_WORK := build/signoff/verdict
@@ -66,6 +66,8 @@ signoff-verdict:
 	scripts/signoff_verdict.sh runs/release_1_3_steps.txt $(VERDICT_WORK)/names_1_3.txt
 	cut -d' ' -f1 runs/release_1_4_steps.txt > $(VERDICT_WORK)/names_1_4.txt
 	scripts/signoff_verdict.sh runs/release_1_4_steps.txt $(VERDICT_WORK)/names_1_4.txt
+	cut -d' ' -f1 runs/release_1_5_steps.txt > $(VERDICT_WORK)/names_1_5.txt
+	scripts/signoff_verdict.sh runs/release_1_5_steps.txt $(VERDICT_WORK)/names_1_5.txt
 	cut -d' ' -f1 runs/release_first_steps.txt > $(VERDICT_WORK)/first_names.txt
 	! scripts/signoff_verdict.sh runs/release_first_steps.txt $(VERDICT_WORK)/first_names.txt > $(VERDICT_WORK)/first.txt
 	grep -qx 'make signoff: failed: top-check signoff-top release-top' $(VERDICT_WORK)/first.txt
@@ -75,4 +77,4 @@ signoff-verdict:
 	sed '3s/ pass / passed /' runs/release_steps.txt > $(VERDICT_WORK)/garbled.txt
 	! scripts/signoff_verdict.sh $(VERDICT_WORK)/garbled.txt $(VERDICT_WORK)/names.txt > $(VERDICT_WORK)/garbled_out.txt
 	grep -q 'table: unparsed:3' $(VERDICT_WORK)/garbled_out.txt
-	@echo "signoff-verdict: the release runs of 1.0 to 1.4 pass, and the three bad tables fail"
+	@echo "signoff-verdict: the release runs of 1.0 to 1.5 pass, and the three bad tables fail"

@@ -267,6 +267,33 @@ One row for each run that decided something. Slack is the worst at the slow corn
      - 0, LVS clean
      - die 2,991.20 x 2,744.28 um (8.209 mm2), 77.6%; drops 0.435%, 0.210%, 0.415%
      - release_1_4
+   * - trial of the SRAM diodes and the 5 um TopMetal2 straps, both levels in the working checkout at the release's thread counts, partition hold repair still at 0.04 ns
+     - GDS; strict antenna deck 0 gates in both GDS; kit's topmetal2 table clean; partition sign-off passed, top sign-off passed all but record; flat timing passed at +0.035 ns of hold
+     - lane +0.173 ns, top +0.244 ns (sign-off)
+     - 0
+     - lane +0.034 ns, top +0.058 ns (sign-off)
+     - 0
+     - 0 with the extra rules, LVS clean
+     - die 8.209 mm2, 77.6%
+     - release_1_5
+   * - partition post-route repair to 0.06 ns of hold, from that trial's routed partition in a separate build folder
+     - final database
+     - +0.154 ns (flow)
+     - 0
+     - +0.045 ns (flow)
+     - 0
+     - not run
+     - as the trial
+     - release_1_5
+   * - release run of 1.5, ``make signoff`` of 66cb6f6 from a clean clone, both levels
+     - GDS and views, SIGNOFF PASS with ``--record`` and ``--release`` at both levels, every own check passed, strict antenna deck 0 gates in both GDS
+     - +0.268 ns (sign-off); lane +0.166 ns
+     - 0
+     - +0.065 ns (sign-off, every mode), lane +0.045 ns; clk_pix to clk_cfg +0.102 ns, back +0.130 ns
+     - 0
+     - 0 with the extra rules in ``--record``, LVS clean
+     - die 2,991.20 x 2,744.28 um (8.209 mm2), 77.6%; drops 0.435%, 0.176%, 0.415%
+     - release_1_5
 
 The figures of the lane's back-end row come from sign-off timing on the final database after the post-route repair stage.
 

@@ -4,7 +4,35 @@ Hazebrouck-D2D is the die-to-die defect compare engine of a wafer inspector's im
 
 ![hzd_top routed: four lanes in a column, the top's logic and record SRAMs to the east, fill in grey](runs/hzd_top_final.png)
 
-Release 1.4 is **signed off** at both levels: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.4; the picture is its top (release run of 1.4, commit cd3113d).
+Release 1.5 is **signed off** at both levels: `signoff run` gives SIGNOFF PASS for the lane `hzd_lane` and for the top `hzd_top`, in every mode and at every corner, and both are routed to GDS with their hand-off views. The current release is 1.5; the picture is its top (release run of 1.5, commit 66cb6f6).
+
+## Release 1.5
+
+Release 1.5 is the design of commit 66cb6f6, laid out and signed off by one `make signoff` from a clean clone into an empty build folder, with no step taken by hand (the release run of 1.5, `runs/release_1_5.rst`, 106 minutes). Every one of its 24 steps passed and the command ended `make signoff: every step passed (24 steps)`.
+
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `hzd_lane` | SIGNOFF PASS (29 checks) | SIGNOFF PASS (30 checks) |
+| `hzd_top` | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) |
+
+It is release 1.4 with two layout faults mended that sign-off did not show, and a test for a BIST mutant that no CI test caught. The RTL is unchanged.
+
+- The strict antenna deck marked `A_ADDR[8]` of line buffer 0's SRAM at 221 on Metal3 in the partition's GDS, because neither the flow nor sign-off counts the SRAM's own wire. The partition now has a diode beside every SRAM input and beside every gate on an SRAM output, 1,032 in all, placed before global routing (8eccda9). Its post-route repair works to a hold margin of 0.06 ns (66cb6f6). `make strict-antenna` checks the partition's GDS as well as the top's, and marks no gate in either.
+- The top's 8 um TopMetal2 straps stood 4.0 um apart, which broke the kit's recommended rule TM2.bR (5.0 um beside a line over 5 um wide, 84 markers). They now stand 5.0 um apart, and both sign-off configurations run the kit's extra rules, which a `--release` run of over 10,000 cells leaves out (7aa577e).
+- With `element_end` inverted for descending addresses in `hzd_mbist`, a BIST run ended 2,044 cycles early with a pass. Run `bist_length` of `make faults` times a run at the ports, 5,183 cycles on the RTL, and `make mutants-bad` (in `make test`) shows it failing on that mutant at 3,139 cycles (3493f91).
+
+| Figure | Release 1.4 (cd3113d) | Release 1.5 (66cb6f6) |
+|---|---|---|
+| Partition setup, hold | +0.128 ns, +0.049 ns | +0.166 ns, +0.045 ns |
+| Top setup, hold | +0.464 ns, +0.061 ns | +0.268 ns, +0.065 ns |
+| Top antenna diodes | 1,462 | 1,444 |
+| Hold, clk_pix to clk_cfg and back, fast | +0.115 ns, +0.064 ns | +0.102 ns, +0.130 ns |
+| Flat timing, setup and hold | +0.331 ns, +0.049 ns | +0.118 ns, +0.045 ns |
+| Static drop, VDD_LANE, VDD_AON, VSS | 0.435%, 0.210%, 0.415% | 0.435%, 0.176%, 0.415% |
+| Power with the lanes | 197.1 mW | 197.2 mW |
+| Strict antenna deck, gates marked | 2, at 219.8 and 205.6 | 0 |
+
+Both columns are from the release runs' records. `--record` renewed `runs/signoff.csv`, committed as the run wrote it, so both views listings give the commit as `66cb6f6-dirty`. `make signoff` at commit cd3113d rebuilds release 1.4.
 
 ## Release 1.4
 
@@ -138,7 +166,7 @@ Its main figures: top 3,828.00 x 2,744.28 um (10.505 mm2), setup +0.175 ns, hold
 
 ## Targets
 
-Every figure comes from the release run of 1.4 (commit cd3113d), unless its source says otherwise.
+Every figure comes from the release run of 1.5 (commit 66cb6f6), unless its source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -148,36 +176,49 @@ Every figure comes from the release run of 1.4 (commit cd3113d), unless its sour
 | Mutants | 26 of 30, 14 of 20 control | lane 30 and 19, top 29 and 18, with the extra benches; at a release lane 29 and 19, top 28 and 16; 1 survivor in the lane and 3 in the top listed | sign-off, `tb/pending` |
 | Lane size (logic cells, DIFF_COLS = 3) | planned 16,000, ceiling 32,000 | 14,640 | sign-off |
 | Top size (own logic cells) | planned 12,000, ceiling 24,000 | 12,170 | sign-off |
-| Lane sign-off | SIGNOFF PASS | PASS: setup +0.128 ns, hold +0.049 ns, 44.5 mW, IR 0.06%, DRC and LVS clean | `runs/release_1_4.rst` |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.464 ns, hold +0.061 ns at the fast corner in every mode, 197.1 mW with the lanes, clock pin slew 58.0 ps, DRC and LVS clean, antenna clean with the partitions' gate areas | `runs/release_1_4.rst` |
+| Lane sign-off | SIGNOFF PASS | PASS: setup +0.166 ns, hold +0.045 ns, 44.6 mW, IR 0.06%, DRC with the kit's extra rules and LVS clean | `runs/release_1_5.rst` |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.268 ns, hold +0.065 ns at the fast corner in every mode, 197.2 mW with the lanes, clock pin slew 70.7 ps, DRC with the kit's extra rules and LVS clean, antenna clean with the partitions' gate areas | `runs/release_1_5.rst` |
 | Outline goals | lane 1.423 mm2, top 10.555 mm2, and top at most 9.0 mm2 (release 1.1) | lane 2,138.40 x 661.50 um (1.415 mm2), top 2,991.20 x 2,744.28 um (8.209 mm2) | sign-off |
-| Hold between clk_pix and clk_cfg, fast corner (release 1.1) | at least +0.040 ns both ways | clk_pix to clk_cfg +0.115 ns, clk_cfg to clk_pix +0.064 ns | `make clock-insertion` |
-| Flat timing, both levels, every mode | no negative slack; hold at least +0.040 ns at the fast corner (release 1.1) | setup +0.331 ns, hold +0.049 ns | `runs/release_1_4.rst` |
-| Static IR drop | 0.6% lane, 1.0% top; 0.85% a rail at the top (release 1.1) | lane 0.06%, top 0.435% (VDD_LANE), 0.210% (VDD_AON), 0.415% (VSS) | sign-off |
-| Idle power, standard cells | at most 15% of full load | 5.64 mW against 131.52 mW, 4.3% | `runs/release_1_4.rst` |
-| Antenna, strict copy of the kit's deck (release 1.2) | no gate over 220, of which the help lets 200 to 220 stand | 2 gates, both inside the partition's line buffer 0 SRAM, 219.8 and 205.6 | `make strict-antenna` |
-| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release_1_4.rst` |
-| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release_1_4.rst` |
-| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 555, 555, 555, 552, 364 | `runs/release_1_4.rst` |
-| Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths from 49 registers (378 paths at the freeze) | `runs/reset_crossing.rst`, `runs/release_1_4.rst` |
-| Top-level fault tests, `make faults` | each fails on the RTL of the release it mends and passes on the mended RTL | `port_reset`, `bist_reset`, `lane_lag`, `cfg_copy`: 24, 4, 5 and 16 errors on release 1.2's RTL; `port_ready`: 56 errors on release 1.3's; 0 on release 1.4's | `runs/top_faults.rst`, `runs/release_1_4.rst` |
+| Hold between clk_pix and clk_cfg, fast corner (release 1.1) | at least +0.040 ns both ways | clk_pix to clk_cfg +0.102 ns, clk_cfg to clk_pix +0.130 ns | `make clock-insertion` |
+| Flat timing, both levels, every mode | no negative slack; hold at least +0.040 ns at the fast corner (release 1.1) | setup +0.118 ns, hold +0.045 ns | `runs/release_1_5.rst` |
+| Static IR drop | 0.6% lane, 1.0% top; 0.85% a rail at the top (release 1.1) | lane 0.06%, top 0.435% (VDD_LANE), 0.176% (VDD_AON), 0.415% (VSS) | sign-off |
+| Idle power, standard cells | at most 15% of full load | 5.60 mW against 131.61 mW, 4.3% | `runs/release_1_5.rst` |
+| Antenna, strict copy of the kit's deck (release 1.2) | no gate over 220, of which the help lets 200 to 220 stand | no gate marked in the partition's GDS or the top's | `make strict-antenna` |
+| Isolation, four-state | no unknown at a top output | pass on the final netlists | `runs/release_1_5.rst` |
+| Memory BIST, 14 SRAMs | all pass | pass on the final netlists | `runs/release_1_5.rst` |
+| Scan shift, every chain | every chain shifts | 16 lane chains of 621, top chains 555, 555, 555, 552, 364 | `runs/release_1_5.rst` |
+| Configuration reset crossing (DR-13) | no path from a register that `rst_cfg_n` clears to one it does not | 0 paths from 49 registers (378 paths at the freeze) | `runs/reset_crossing.rst`, `runs/release_1_5.rst` |
+| Top-level fault tests, `make faults` | each fails on the RTL of the release it mends and passes on the mended RTL | `port_reset`, `bist_reset`, `lane_lag`, `cfg_copy`: 24, 4, 5 and 16 errors on release 1.2's RTL; `port_ready`: 56 errors on release 1.3's; 0 on release 1.4's and 1.5's | `runs/top_faults.rst`, `runs/release_1_4.rst` |
+| BIST run length, `make faults` and `make mutants-bad` | 5,142 to 5,200 clk_pix cycles from the starting Update-DR to `cfg_irq`; the run fails on the `element_end` mutant | 5,183 cycles on the RTL, 3,139 on the mutant, which fails | `runs/release_1_5.rst` |
 | Partition aspect ratio | 1.5:1 | 3.23:1 (open, DR-1) | `make lane-check-final` |
 
 ## Status
 
-Closed for release 1.4: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench, the extra bench that plants SRAM faults and watches the root gates, and the extra bench of the top-level faults; the RTL of every unit, frozen at commit b427cec and changed since by the DR-13 fix, the mends of the four top-level faults of release 1.2 and the mend of the AXI4-Lite acceptance inside `rst_pix_n` of release 1.3; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair; release 1.4's third post-route round and partition-input slew repair.
+Closed for release 1.5: specification, interface manual, integration notes and review table (DR-1 to DR-21); reference model, self-checking bench, the extra bench that plants SRAM faults and watches the root gates, and the extra bench of the top-level faults; the RTL of every unit, frozen at commit b427cec and changed since by the DR-13 fix, the mends of the four top-level faults of release 1.2 and the mend of the AXI4-Lite acceptance inside `rst_pix_n` of release 1.3; constraints for every mode at both levels; both levels from synthesis through scan, clock tree, routing, post-route repair, fill and GDS, with every hand-off view (`make views`), the abstracts with antenna values; the sign-off of both levels; the project's own isolation, reset, scan shift, MBIST, flat timing, idle power, reset-crossing, strict antenna and layout checks on the final netlists and layout, each also seen to fail on a bad input; release 1.1's outline, trunks and hold margin in both clock directions; release 1.2's antenna repair; release 1.4's third post-route round and partition-input slew repair; release 1.5's diodes at the partition's SRAM pins, TopMetal2 strap spacing and BIST run-length test.
 
-Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors (one in the lane, three in the top), among them the `first_line` condition that differs only on lines shorter than the interface allows, and the two gates inside the SRAM of line buffer 0 of each lane that the strict antenna deck marks at 219.8 and 205.6, over its 200 and within the 220 that may stand, in the partition's own wiring as released since 1.0 (at its SRAM's `A_ADDR[3]` and `A_ADDR[8]`, whose repair runs to the limit and does not count the SRAM's own wire). The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`; it was not run on release 1.3's or 1.4's.
+Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect ratio (DR-1), the mutant survivors (one in the lane, three in the top), among them the `first_line` condition that differs only on lines shorter than the interface allows. The LVS netlist of `make views` was not run through LVS. The kit's own antenna deck found no item in release 1.1's or release 1.2's GDS, run by hand after each release run and not part of `make signoff`; it was not run on the GDS of releases 1.3 to 1.5.
+
+## Known issues
+
+Faults that break the kit's rules or the project's limits while sign-off passes are listed here by name, with their figures, as long as a release has them. Release 1.5 has none that is known. The two found in release 1.4's layout are mended, and the release run of 1.5 shows both gone:
+
+| Name | Release 1.4 | Release 1.5 |
+|---|---|---|
+| `hzd_lane` strict antenna, `g_stream[0].u_line_buffer.u_sram.u_macro/A_ADDR[8]` | 221 on Metal3 against 200, and in the top's GDS two gates at 219.8 and 205.6 | no gate marked in either GDS (`make strict-antenna`) |
+| `hzd_top:drc:rule/TM2.bR` | 84 markers between the 8 um TopMetal2 straps, 4.0 um apart | 0, with the kit's extra rules in the `--record` run |
+
+Sign-off runs the kit's extra DRC rules only in the `--record` runs of `make signoff`, since a `--release` run of over 10,000 cells leaves them out. Density rules, the kit's own antenna deck and LVS of the views' netlist are not run.
 
 ## Use
 
-`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, holds the verdict of `make signoff` to the steps tables of the release runs of 1.0 to 1.4, which pass, and to three bad ones (`make signoff-verdict`), and runs the strict antenna check on a bare gate, which must fail, and on the same gate with a diode, which must pass (`make strict-antenna-bad`).
+`make test` is the test command, run by `.ci/run`. It checks the lock, runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes `hzd_lane` through global and detailed placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed lane to the floorplan and scan targets, runs `signoff run --early` on the placed lane and on the top's synthesized netlist, runs the configuration reset crossing check on that netlist and on the frozen RTL's, which must fail, holds the verdict of `make signoff` to the steps tables of the release runs of 1.0 to 1.5, which pass, and to three bad ones (`make signoff-verdict`), runs the strict antenna check on a bare gate, which must fail, and on the same gate with a diode, which must pass (`make strict-antenna-bad`), and builds the fault bench from each deliberate RTL bug in `tests/mutants/`, whose named run must fail (`make mutants-bad`).
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | runs the bench in Verilator |
-| `make probe`, `make faults` | run the extra benches in Verilator: the probes that plant SRAM faults and watch the root gates, and the tests of the top-level reset and table-copy faults found after releases 1.2 and 1.3 |
+| `make probe`, `make faults` | run the extra benches in Verilator: the probes that plant SRAM faults and watch the root gates, and the tests of the top-level reset and table-copy faults found after releases 1.2 and 1.3, and of the BIST run's length |
+| `make mutants-bad` | applies each patch of `tests/mutants/` to a copy of the RTL and needs the fault bench run that its header names to fail with the error text given there |
 | `make lane-place`, `make lane-final`, `make lane-views` | lane through placement, to GDS, and its LEF and Liberty views |
 | `make top-place` and later stages | the top with the lanes as macros |
 | `make top-final`, `make top-views` | the top to GDS, and its LEF and Liberty views |
@@ -189,7 +230,7 @@ Open items stand in `tb/pending` with their figures: the 1.5:1 partition aspect 
 | `make signoff` | rebuilds both levels to GDS and views, runs `signoff --record` and `signoff --release` at both levels and every own check, outside CI, logs each step in `build/signoff/steps/`, and passes only if every step that it started passed (`scripts/signoff_verdict.sh`) |
 | `make reset-crossing`, `make reset-crossing-bad` | the configuration reset crossing check on the top's synthesized netlist, and on the frozen RTL's netlist, which must fail |
 | `make top-taps` | renews the sign-off supply sources from the taps of the top's grid stage |
-| `make strict-antenna`, `make strict-antenna-bad` | the stricter copy of the kit's antenna deck, made at run time, on the top's GDS, failing on a gate over 220; and on two small cases |
+| `make strict-antenna`, `make strict-antenna-bad` | the stricter copy of the kit's antenna deck, made at run time, on the partition's GDS and on the top's, failing on a gate over 220; and on two small cases |
 
 Build results go to `build/`, which is never committed.
 
@@ -206,6 +247,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 | `model/` | Python reference model and case generator |
 | `tb/`, `tests/cases/` | the top-level bench, held in the lock with the pending list `tb/pending`, the extra benches `hzd_probe_tb` (locked) and `hzd_fault_tb`, and the generated cases |
 | `tests/checks/` | benches of the own checks |
+| `tests/mutants/` | deliberate RTL bugs for `make mutants-bad`, each with the fault bench run that must catch it |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
 | `flow/` | ORFS synthesis settings and the own Tcl stages |
